@@ -1,0 +1,143 @@
+=============================
+Kingfisher-PPX design review
+=============================
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only the
+requirements and the plan. Each finding below was shown with a concrete failing case, checked
+against the kit's views, and fixed in the plan without easing a requirement. Later changes to the
+egress alignment and to the macro enables in scan were reviewed the same way, and their cases are
+S1 to S4. Bench runs are named by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - BIST_EN changes while a functional port is busy. The macro forbids any access in the cycle
+       before and after the change, and at line rate some macro breaks the rule on about 95% of
+       BIST starts or ends. A buffered write also leaves in the first cycle after BIST_EN falls.
+     - Handover. From one cycle before to one cycle after each BIST_EN change every arbiter holds
+       MEN low and empties its write buffer, and the controller holds BIST_MEN low.
+     - test=bist, with an assertion of the rule at the pins of the bench's macro model and the
+       BIST started and stopped in mid-traffic
+   * - R2
+     - high
+     - A reset synchronizer on spi_sclk releases only on the first two clock edges of the first
+       frame, so two bits are lost and the first write lands at a shifted address. rst_n released
+       in mid-frame turns the rest of the frame into a command.
+     - Shift register and bit counter reset asynchronously while spi_cs_n is high or rst_n is low.
+       A frame is accepted only after spi_cs_n has been seen high since reset, and address and data
+       are held until the core takes them.
+     - test=spi and test=resets, a write and a read in the first frame after each reset and rst_n
+       released in mid-frame
+   * - R3
+     - medium
+     - An overlapped schedule that reads word i + 1 while it writes word i misses a coupling fault
+       in which a write of word 40 sets word 41, so it is not March C-.
+     - One operation per cycle, 2,560 operation cycles plus handover within 3,000. The first write
+       element is on port B and the last read element on port A.
+     - test=bist (bist_cycles) and test=bist_fault, a coupling fault planted between neighbouring
+       words that must be reported
+   * - R4
+     - medium
+     - In mode 0 the first read data bit is due 50 ns after the last address bit, but the request
+       synchronizer, the read and a synchronized acknowledge need more than that.
+     - A turnaround byte between address and data, with MISO loaded after the synchronized
+       acknowledge.
+     - test=spi, back-to-back reads at 10 MHz, counters included
+   * - R5
+     - medium
+     - A stopped ingress clock leaves the port's 12 paths in NORM. Their egress slots repeat stale
+       store contents with valid pointers and the host sees no alarm.
+     - Loss of signal after 64 core cycles without a byte forces the port's paths into LOP, a path
+       in LOP or AIS is sent as path AIS, and each egress slot recentres with NDF on underflow or
+       overflow.
+     - test=los, one ingress clock stopped in mid-traffic and restarted
+   * - R6
+     - medium
+     - Macro input hold is up to 1.20 ns on data and mask and 1.38 ns on address at the slow
+       corner. With a clock advance of 0.3 to 0.5 ns about 1,400 inputs miss hold by 0.22 to
+       0.42 ns.
+     - Macro clock pins advanced about 1.0 ns at the slow corner, and the hold buffers still
+       needed counted in the size.
+     - sign-off timing of every macro input, placed and routed, at the slow and fast corners in
+       func and mbist
+   * - R7
+     - medium
+     - spi_miso launched on the falling edge keeps about 0.2 ns of the 40 ns output budget, and a
+       4 mA pad misses it by about 4 ns.
+     - A 16 mA pad, and MISO changed after the rising edge on which the master sampled the previous
+       bit, which leaves 57 ns.
+     - sign-off timing of spi_miso at both corners
+   * - R8
+     - low
+     - The macros block Metal1 to Metal4 over their whole height, so only horizontal Metal5 crosses
+       the column, and horizontal Metal5 straps cannot tie the Metal1 rails.
+     - Read data in the channels, nets between channels north and south through the side regions
+       with budgeted tracks, Metal1 rails tied to TopMetal1, Metal5 for the macro grid.
+     - global-route congestion map of the flow run and sign-off routing and grid checks
+   * - R9
+     - low
+     - The egress setup spare of 6 ns left out the hold delay, which is about 1.5 ns at the fast
+       corner and 3.3 ns at the slow corner.
+     - Budget stated with the delay, which is sized at the fast corner and checked at the slow
+       one, leaving about 2 ns.
+     - sign-off timing of the egress outputs, setup and hold at both corners
+   * - R10
+     - low
+     - 24 pads of 80 um between 180 um corners, 140 um in from the edge, need exactly 2,560 um,
+       which leaves no room for the filler that a supply pad needs beside another pad.
+     - A 2,580 um die with a 5 um I/O filler beside each supply pad, the pad order fixed in the
+       floorplan script.
+     - sign-off DRC of the chip and the floorplan check (pad sides and order)
+   * - R11
+     - low
+     - After sys_fp moves, the round trip through the synchronizers and the refill takes about 9
+       to 11 egress cycles, which meets 12 only if stale bytes need not drain.
+     - The realignment flushes the egress FIFO.
+     - test=sysfp, sys_fp moved early, late and missing, with egress_alignment_cycles measured
+   * - R12
+     - low
+     - The BIST keeps twelve macro ports busy every cycle, while the workload gives each bank
+       about 0.2 accesses a cycle, so the IR drop at the workload's power may not be the worst.
+     - Power measured for both runs, and the IR drop also checked at the BIST run's power if it
+       is higher.
+     - power from the activity of test=workload and test=bist, and the sign-off IR drop check at
+       the higher
+   * - S1
+     - high
+     - After a frame restart or a recentre, the three slots of an STS-3c group can read different
+       columns and stay out of step for good.
+     - Fixed in the egress design. A member reads the master's store address in every column, and
+       a recentre of any member recentres the whole group at one address chosen by the master,
+       with NDF.
+     - test=sysfp, a map change and an egress restart during an STS-3c group
+   * - S2
+     - high
+     - After a BIST run the egress frames can stay about 1,400 bytes late for good, because the
+       sequencer waited for words that the banks never returned.
+     - Fixed in the egress design. The sequencer never waits for a word that was not requested,
+       sends 0xFF for missing or failed words and recentres the slot, and the port restarts on an
+       empty FIFO or a misplaced start flag.
+     - test=bist, traffic and alignment after the run
+   * - S3
+     - medium
+     - After a small sys_fp shift, the start flag of the old frame, still in the FIFO, can be taken
+       for the start of the restarted frame.
+     - Fixed in the egress design. Every FIFO entry carries an epoch bit that the core toggles on a
+       restart, and the port ignores entries of the old epoch.
+     - test=sysfp, sys_fp moved by one cycle
+   * - S4
+     - medium
+     - No production test covers the functional input pins of the SRAMs.
+     - Fixed in part. Functional MEN, BIST_MEN and BIST_EN are held low while test_mode and
+       scan_en are both high, so shifting cannot disturb a macro. Scan patterns that launch into
+       the functional macro ports are still needed.
+     - test=bist for the hold of the enables. Patterns through the functional macro ports stay
+       open until scan patterns exist.
