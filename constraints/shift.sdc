@@ -1,0 +1,25 @@
+# shift clock, which the clock muxes pass to every domain
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+
+# forwarded egress clocks
+create_generated_clock -name w_out_clk -source [get_ports core_clk] -divide_by 1 [get_ports w_out_clk]
+create_generated_clock -name e_out_clk -source [get_ports core_clk] -divide_by 1 [get_ports e_out_clk]
+
+# uncertainty
+set_clock_uncertainty -setup 1.2 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# the tester holds test_mode and scan_en high while it shifts, which puts every domain on core_clk, bypasses the
+# reset synchronizers and turns egress data bits 3:0 into scan outputs
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] board.sdc]
+
+# tester inputs, scan-in on ingress data bits 3:0
+set_input_delay -clock core_clk -max 10.0 [get_ports {w_in_data* w_in_frame e_in_data* e_in_frame sys_fp rst_n spi_cs_n spi_mosi}]
+set_input_delay -clock core_clk -min 0.0 [get_ports {w_in_data* w_in_frame e_in_data* e_in_frame sys_fp rst_n spi_cs_n spi_mosi}]
+
+# tester outputs, scan-out on egress data bits 3:0
+set_output_delay -clock core_clk -max 10.0 [get_ports {w_out_data* w_out_frame e_out_data* e_out_frame spi_miso irq_n bist_done bist_fail}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {w_out_data* w_out_frame e_out_data* e_out_frame spi_miso irq_n bist_done bist_fail}]
