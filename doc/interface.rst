@@ -448,7 +448,10 @@ Where requests meet
    * - both ingress ports write one bank in one cycle
      - the west byte is written, the east byte one cycle later, and no byte is lost
    * - a read of the word that is written in the same cycle
-     - the read is deferred one cycle and returns the word with the new byte
+     - the read is deferred one cycle and returns the word with the new byte, except that a read
+       sent while an east write waits behind a west write of the same bank may return the word
+       before or after the east byte (the order is free there, and the egress never reads that
+       close to the write address)
    * - both egress lanes fetch from one bank
      - the lanes are served in turn, and neither request is lost
    * - a counter increment in the cycle the counter is read and cleared

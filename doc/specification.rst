@@ -256,7 +256,7 @@ lane that its buffer is occupied. A read of the word that port A writes in the s
 deferred one cycle, because the macro has no collision handling, and then returns the new word.
 Read data is captured in a register at the macro pins and returned with the slot tag of the
 request. The latency is not fixed and is about 4 to 7 cycles. While the BIST owns a bank, its functional writes are
-dropped and its reads are answered at once with an error flag instead of data.
+dropped and its reads are answered with the usual latency and an error flag instead of data.
 
 Pointer processing
 ==================
