@@ -7,6 +7,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_2p_256x32.sv",
+    "rtl/async_fifo.sv",
     "rtl/ingress_port.sv",
     "rtl/pointer_interpreter.sv",
     "rtl/store_writer.sv",
@@ -37,11 +38,12 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "kingfisher_tb",
-    "files": ["tb/kingfisher_tb.sv"],
+    "files": ["tb/kingfisher_tb_pkg.sv", "tb/kingfisher_tb.sv"],
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=capacity", "+test=bist", "+test=bist_fault", "+test=pointer",
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+11", "+test=spi", "+test=los", "+test=sysfp"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ppx_model.py",

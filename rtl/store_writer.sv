@@ -1,0 +1,189 @@
+module store_writer #(
+  parameter int PORT = 0
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic [3:0]       concat,
+  input  logic             byte_valid,
+  input  logic [7:0]       byte_data,
+  input  logic [3:0]       byte_slot,
+  input  logic             byte_h3,
+  input  logic             byte_spe,
+  input  logic             byte_first,
+  input  logic [11:0]      path_valid,
+  input  logic [11:0]      increment,
+  input  logic [11:0]      decrement,
+  input  logic             load_valid,
+  input  logic [3:0]       load_slot,
+  input  logic [9:0]       load_offset,
+  input  logic [11:0]      realign_request,
+  output logic             wr_valid,
+  output logic [2:0]       wr_bank,
+  output logic [7:0]       wr_word,
+  output logic [1:0]       wr_lane,
+  output logic [7:0]       wr_data,
+  output logic [11:0][7:0] wr_pointer,
+  output logic [11:0][9:0] spe_offset,
+  output logic [11:0]      realign
+);
+
+  // group members, and the offset loads that reach them
+  logic [11:0] member;
+  logic [11:0] load_path;
+
+  for (genvar t = 0; t < 12; t++) begin : g_member
+    if (t < 4) begin : g_master
+      assign member[t] = 1'b0;
+      assign load_path[t] = load_valid && load_slot == 4'(t);
+    end else begin : g_grouped
+      assign member[t] = concat[t % 4];
+      assign load_path[t] = load_valid && (load_slot == 4'(t) || (member[t] && load_slot == 4'(t % 4)));
+    end
+  end
+
+  // stage 1: bytes that may be stored
+  logic       s1_valid;
+  logic [3:0] s1_slot;
+  logic [7:0] s1_data;
+  logic       s1_h3;
+  logic       s1_first;
+  logic       s1_member;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_slot <= '0;
+      s1_data <= '0;
+      s1_h3 <= 1'b0;
+      s1_first <= 1'b0;
+      s1_member <= 1'b0;
+    end else begin
+      s1_valid <= byte_valid & (byte_spe | byte_h3);
+      s1_slot <= byte_slot;
+      s1_data <= byte_data;
+      s1_h3 <= byte_h3;
+      s1_first <= byte_first;
+      s1_member <= member[byte_slot];
+    end
+  end
+
+  // stage 2: write decision, members follow their master's byte of the same column
+  logic [1:0] s1_group;
+  logic [3:0] s1_source;
+  logic       s1_payload;
+  logic       s1_own_write;
+  logic       s1_write;
+  logic [3:0] master_wrote;
+
+  assign s1_group = s1_slot[1:0];
+  assign s1_source = s1_member ? {2'b00, s1_group} : s1_slot;
+  assign s1_payload = s1_h3 ? decrement[s1_slot] : !(s1_first && increment[s1_slot]);
+  assign s1_own_write = path_valid[s1_slot] && s1_payload;
+  assign s1_write = s1_member ? master_wrote[s1_group] : s1_own_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      master_wrote <= '0;
+    end else if (s1_valid && s1_slot[3:2] == 2'd0) begin
+      master_wrote[s1_group] <= s1_own_write;
+    end
+  end
+
+  logic       s2_valid;
+  logic       s2_write;
+  logic       s2_payload;
+  logic [3:0] s2_slot;
+  logic [3:0] s2_source;
+  logic       s2_member;
+  logic [7:0] s2_data;
+  logic [2:0] s2_bank;
+  logic       s2_upper;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+      s2_write <= 1'b0;
+      s2_payload <= 1'b0;
+      s2_slot <= '0;
+      s2_source <= '0;
+      s2_member <= 1'b0;
+      s2_data <= '0;
+      s2_bank <= '0;
+      s2_upper <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      s2_write <= s1_valid & s1_write;
+      s2_payload <= s1_payload;
+      s2_slot <= s1_slot;
+      s2_source <= s1_source;
+      s2_member <= s1_member;
+      s2_data <= s1_data;
+      s2_bank <= s1_slot >= 4'd6 ? 3'(s1_slot - 4'd6) : s1_slot[2:0];
+      s2_upper <= s1_slot >= 4'd6;
+    end
+  end
+
+  // stage 3: store address, W and O update
+  logic [7:0] base_pointer;
+  logic [9:0] base_offset;
+  logic [7:0] address;
+  logic [9:0] next_offset;
+
+  // a member's byte comes after its master's byte of the column, which has already moved W on by one
+  assign base_pointer = wr_pointer[s2_source];
+  assign base_offset = spe_offset[s2_source];
+  assign address = s2_member ? base_pointer - 1'b1 : base_pointer;
+  assign next_offset = base_offset == 10'd782 ? 10'd0 : base_offset + 1'b1;
+
+  logic [11:0] s2_path;
+
+  always_comb begin
+    s2_path = '0;
+    s2_path[s2_slot] = s2_valid;
+  end
+
+  // O follows every payload byte, stored or not, so that it is right when the path turns valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_pointer <= '0;
+      spe_offset <= '0;
+    end else begin
+      for (int t = 0; t < 12; t++) begin
+        if (s2_path[t] && s2_member) begin
+          wr_pointer[t] <= base_pointer;
+        end else if (s2_path[t] && s2_write) begin
+          wr_pointer[t] <= base_pointer + 1'b1;
+        end
+
+        if (s2_path[t] && s2_member) begin
+          spe_offset[t] <= base_offset;
+        end else if (s2_path[t] && s2_payload) begin
+          spe_offset[t] <= next_offset;
+        end else if (load_path[t]) begin
+          spe_offset[t] <= load_offset;
+        end
+      end
+    end
+  end
+
+  // write request, and realignment of members with their master
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_valid <= 1'b0;
+      wr_bank <= '0;
+      wr_word <= '0;
+      wr_lane <= '0;
+      wr_data <= '0;
+      realign <= '0;
+    end else begin
+      wr_valid <= s2_write & ~clear;
+      wr_bank <= s2_bank;
+      wr_word <= {1'(PORT), s2_upper, address[7:2]};
+      wr_lane <= address[1:0];
+      wr_data <= s2_data;
+      realign <= realign_request | (member & {realign_request[3:0], realign_request[3:0], realign_request[3:0]});
+    end
+  end
+
+endmodule
