@@ -401,11 +401,11 @@ fail and the per-macro bits. Both are ignored while a run is going on. bist_done
 the pins follow done and fail.
 
 INGRESS_POINTER[p] shows the state of path p as LOP_STATUS and AIS_STATUS do, and the pointer
-field is meaningful only when the state is 0. A group member shows the master's pointer, and its
-state is LOP in LOPC, AIS in AISC, and the master's state in CONC. A master shows its own state,
-even while its group is not valid. Paths of a port in LOS or of a side in soft reset show LOP.
-EGRESS_POINTER[s] is the pointer that locates J1 in the outgoing frames of slot s. A member slot
-shows its master's value, and the field has no meaning while the slot sends path AIS.
+field is meaningful only when the state is 0. The three paths of an STS-3c/AU-4 group all show the
+group's state: LOP when any of them is in LOP or LOPC, else AIS when any is in AIS or AISC, else
+valid. A member shows the master's pointer. Paths of a port in LOS or of a side in soft reset show
+LOP. EGRESS_POINTER[s] is the pointer that locates J1 in the outgoing frames of slot s. It reads
+0x3FF for a member slot of an egress group and for a slot that sends path AIS.
 
 irq_n is low while any latched bit is set with its mask bit set (irq_n = not OR(latch AND mask)),
 and it is registered in the core.

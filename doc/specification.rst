@@ -369,8 +369,8 @@ The group is valid when the master is in NORM and both members are in CONC. Memb
 master's pointer, justification and J1, and a member's byte of an SPE column (or of H3) is written
 at the store address that the master's byte of that column used, so W and O of a member always
 equal the master's. The master's byte of a column always arrives first. A master whose group
-becomes valid realigns. The host sees a member in LOPC as LOP and in AISC as AIS, and a member in
-CONC shows the master's state. A change of CONCAT bit k restarts slots k + 4 and k + 8 in LOPC (bit
+becomes valid realigns. The host sees the group's state on all three paths: LOP when any of them
+is in LOP or LOPC, else AIS when any is in AIS or AISC, else valid. A change of CONCAT bit k restarts slots k + 4 and k + 8 in LOPC (bit
 set) or LOP (bit cleared) and realigns all three.
 
 Realign, LOS and clear

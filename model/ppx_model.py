@@ -313,15 +313,17 @@ class IngressPort:
         return all(self.interpreters[member].state == CONC for member in (master + 4, master + 8))
 
     def alarm(self, slot):
-        """LOP, AIS or None as the host sees the path"""
-        state = self.interpreters[slot].state
-        if state == LOPC:
+        """LOP, AIS or None as the host sees the path; a group shows one state on all three paths"""
+        master = self.master_of(slot)
+        if self.is_master(master):
+            states = [self.interpreters[path].state for path in (master, master + 4, master + 8)]
+        else:
+            states = [self.interpreters[slot].state]
+        if any(state in (LOP, LOPC) for state in states):
             return LOP
-        if state == AISC:
+        if any(state in (AIS, AISC) for state in states):
             return AIS
-        if state == CONC:
-            state = self.interpreters[self.master_of(slot)].state
-        return None if state == NORM else state
+        return None
 
     def pointer_value(self, slot):
         return self.interpreters[self.master_of(slot)].active

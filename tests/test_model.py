@@ -293,8 +293,8 @@ def test_group_invalid_while_a_member_is_in_lopc():
     assert port.interpreters[0].state == "NORM"
     assert not port.path_valid(0)
     assert not port.path_valid(4)
-    assert port.alarm(0) is None
-    assert port.alarm(4) is None
+    assert port.alarm(0) == "LOP"
+    assert port.alarm(4) == "LOP"
     assert port.alarm(8) == "LOP"
 
 
