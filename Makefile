@@ -1,0 +1,29 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/ihp-sg13g2/kingfisher/$(FLOW_VARIANT)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT)
+
+.PHONY: synth floorplan place place-reports check-floorplan cts route gds
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-reports
+
+place-reports:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_report_timing
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_report_congestion OR_ARGS=-gui
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk $(RESULTS)/3_place.odb
+
+cts route gds:
+	@echo "make $@: not written yet, the flow ends at detailed placement" >&2
+	@exit 1

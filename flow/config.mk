@@ -1,0 +1,64 @@
+export DESIGN_NAME = kingfisher
+export DESIGN_NICKNAME = kingfisher
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export FLOW_VARIANT ?= base
+export NUM_CORES = 8
+
+# views
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# the platform appends its own list; without the pads here ABC uses input pads as buffers
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(PROJECT_DIR)/design.json'))['files']))"))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE ?= $(FLOW_DIR)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7143
+export ABC_AREA = 1
+export SYNTH_HIERARCHICAL = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACE_HALO = 40 40
+export MACRO_PAIR_GAP = 10
+export KEEPOUT_SIDE = 250
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PRE_PDN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+
+# every stage
+export HOLD_SLACK_MARGIN = 0.05
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,3 @@
+export MACRO_PLACE_HALO = 40 40
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
