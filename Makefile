@@ -27,3 +27,12 @@ check-floorplan:
 cts route gds:
 	@echo "make $@: not written yet, the flow ends at detailed placement" >&2
 	@exit 1
+
+# checks on every landing, as .ci/run calls them
+.PHONY: test ci
+
+test:
+	python3 -m pytest -q tests
+
+ci:
+	scripts/ci.sh

@@ -11,12 +11,12 @@ set die_side [expr {2 * $io_offset + 2 * $corner_size + $pads_per_side * $pad_wi
 
 # core: 53% utilization of the area left after the macro column, its halos and the keep-out.
 # the placed cell area comes from the first synthesis of the full RTL: its cells without ABC buffers,
-# the tie cells that split its constants less the dead cells removed at floorplan, 9,502 flops swapped
+# the tie cells that split its constants less the dead cells removed at floorplan, 8,986 flops swapped
 # for scan flops (14.5 um2 each) and the repair buffers of placement
-set logic_area 904400.0
-set tie_area 9300.0
-set scan_area 137600.0
-set repair_area 70500.0
+set logic_area 859300.0
+set tie_area 9000.0
+set scan_area 130300.0
+set repair_area 67000.0
 set cell_area [expr {$logic_area + $tie_area + $scan_area + $repair_area}]
 set utilization 0.53
 

@@ -1,5 +1,5 @@
 module ppx_core #(
-  parameter int COUNTER_WIDTH = 16
+  parameter int COUNTER_WIDTH = 12
 ) (
   input  logic [7:0] w_in_data,
   input  logic       w_in_frame,
