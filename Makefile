@@ -36,3 +36,9 @@ test:
 
 ci:
 	scripts/ci.sh
+
+# four-state reset check: no chip output unknown after reset
+.PHONY: reset-xcheck
+
+reset-xcheck:
+	python3 tests/reset_xcheck/reset_xcheck.py
