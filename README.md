@@ -1,0 +1,62 @@
+# Kingfisher-PPX
+
+Kingfisher-PPX is a dual STS-12/STM-4 pointer processor and STS-1 cross-connect in IHP SG13G2. East and
+west line framers feed it over 8-bit telecom buses. It interprets the pointers of all 24 STS-1 paths,
+re-times them through elastic stores in six two-port SRAMs, maps any path to any egress slot (STS-3c/AU-4
+groups move together), generates new pointers, and sends two STS-12 streams aligned to the system frame
+pulse. The core runs at 140 MHz at the slow corner, with an SPI host port, March C- memory BIST and full
+scan, in a 69-pad ring on a 2,580 um die.
+
+![placed chip, COUNTER_WIDTH 12](runs/place-cw12.png)
+
+The design is **not signed off**. The flow ends at detailed placement; clock tree, routing, GDS and the
+full sign-off run are open.
+
+## Targets and results
+
+Figures come from commit 3ee48ed: the bench from `signoff run signoff/kingfisher.toml --only design,bench`,
+placement from the flow run `cw12` (slow corner, func constraints, ideal clocks, estimated parasitics),
+recorded in runs/.
+
+| target (specification) | bound | measured | status |
+|---|---|---|---|
+| port capacity, bytes per core cycle per port | at least 0.99 | 1.0 | met (bench) |
+| line rate carried, bytes per core cycle per port | at least 0.555 | 0.55543 | met (bench) |
+| egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
+| March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
+| size, logic cells (planned about 31,000, ceiling 62,000) | COUNTER_WIDTH 12 to 24 | 57,838 at COUNTER_WIDTH 12 | far above the estimate, see runs/ |
+| core utilization of the area left by macros, halos and keep-out | 53% | 52.83% | met (floorplan check) |
+| core_clk at 140 MHz, slow corner, placed | WNS within 0.36 ns | -0.295 ns | met at placement only |
+| setup and hold in func, mbist and shift, routed and extracted | no violation | not run | open |
+| mutants caught | 26 of 30 and 14 of 20 | see signoff/pending | open |
+| static IR drop | at most 3% per rail | not run | open |
+| DRC and LVS | clean | not run | open |
+| scan chains, eight, within 10% | balanced | not stitched | open |
+
+## What is closed and what is open
+
+Closed: the specification and interface document (doc/), the Python reference model (model/), the full
+RTL (rtl/), the self-checking bench (tb/) with its nine runs passing, the constraints of the three modes
+(constraints/), and the flow through detailed placement on the designed floorplan, held to the floorplan
+targets by scripts/check_floorplan.py.
+
+Open: clock tree with the macro clock advance, routing, antenna repair, fill, seal ring and GDS; scan
+stitching and the shift simulation; the full `signoff` run in func, mbist and shift; coverage in CI;
+power and IR drop; the BIST run's power against the workload's. Each open sign-off item stands in
+signoff/pending with its reason.
+
+## Using the repository
+
+Tools needed: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator, Icarus
+Verilog, KLayout, the IHP SG13G2 kit in `$PDK_ROOT`, Python 3 with pytest, and the `signoff` command,
+which is the project's sign-off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, pytest suites, bench and mutants, flow to placement, floorplan check, early sign-off |
+| `make test` | the pytest suites alone (reference model, floorplan check on a bad case) |
+| `make synth`, `make floorplan`, `make place` | the flow stages, results under build/flow |
+| `make check-floorplan` | the floorplan check on the placed database |
+| `signoff run signoff/kingfisher.toml --only design,bench` | the bench, as sign-off runs it |
+
+build/ is not committed. Every result is rebuilt from the committed files.
