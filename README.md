@@ -28,7 +28,7 @@ recorded in runs/.
 | core utilization of the area left by macros, halos and keep-out | 53% | 52.83% | met (floorplan check) |
 | core_clk at 140 MHz, slow corner, placed | WNS within 0.36 ns | -0.295 ns | met at placement only |
 | setup and hold in func, mbist and shift, routed and extracted | no violation | not run | open |
-| mutants caught | 26 of 30 and 14 of 20 | see signoff/pending | open |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | met (CI run of commit c764fda) |
 | static IR drop | at most 3% per rail | not run | open |
 | DRC and LVS | clean | not run | open |
 | scan chains, eight, within 10% | balanced | not stitched | open |
@@ -36,14 +36,14 @@ recorded in runs/.
 ## What is closed and what is open
 
 Closed: the specification and interface document (doc/), the Python reference model (model/), the full
-RTL (rtl/), the self-checking bench (tb/) with its nine runs passing, the constraints of the three modes
+RTL (rtl/), the self-checking bench (tb/) with its nine runs passing and mutants run in CI, the four-state reset check (tests/reset_xcheck), the constraints of the three modes
 (constraints/), and the flow through detailed placement on the designed floorplan, held to the floorplan
 targets by scripts/check_floorplan.py.
 
 Open: clock tree with the macro clock advance, routing, antenna repair, fill, seal ring and GDS; scan
 stitching and the shift simulation; the full `signoff` run in func, mbist and shift; coverage in CI;
-power and IR drop; the BIST run's power against the workload's. Each open sign-off item stands in
-signoff/pending with its reason.
+power and IR drop; the BIST run's power against the workload's. No full `signoff` run has been made yet,
+so signoff/pending, which will list each miss of that run with its figure, does not exist yet.
 
 ## Using the repository
 
