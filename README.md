@@ -45,6 +45,17 @@ stitching and the shift simulation; the full `signoff` run in func, mbist and sh
 power and IR drop; the BIST run's power against the workload's. No full `signoff` run has been made yet,
 so signoff/pending, which will list each miss of that run with its figure, does not exist yet.
 
+Known gaps in verification, each still to be answered by a better test:
+
+- Surviving mutants of the CI draw: the scan-out multiplexer select (only the stitched netlist can show
+  it), the active map's slot field left without reset, the east line reset synchronizer stuck released
+  (the port recovers within a frame), the counter clear-on-read collision, the egress discard of lane 0
+  slots 7 and 11 (only a restart with a read outstanding reaches it), and counter 77.
+- The bench cannot time a counter increment against its clear-on-read, or a latch set against its W1C
+  clear, to the cycle, so those two outcomes of the interface document are not tested at the pins.
+- The bench's runs take 39 s on an idle machine, close to the 40 s that sign-off allows.
+- The four-state reset check covers the idle chip after reset, not the outputs after configuration.
+
 ## Using the repository
 
 Tools needed: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with read_slang, Verilator, Icarus
