@@ -24,8 +24,37 @@ place-reports:
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk $(RESULTS)/3_place.odb
 
-cts route gds:
-	@echo "make $@: not written yet, the flow ends at detailed placement" >&2
+# clock tree, then a timing report at both corners
+.PHONY: cts-reports route-reports
+
+cts:
+	$(ORFS) cts
+	$(MAKE) --no-print-directory cts-reports
+
+cts-reports:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=4_report_timing \
+		REPORT_ODB=4_cts.odb REPORT_SDC=4_cts.sdc
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_egress.tcl RUN_LOG_NAME_STEM=4_report_egress_$$corner \
+			REPORT_ODB=4_cts.odb REPORT_CORNER=$$corner || exit 1; \
+	done
+
+# global route stops on overflow or on core_clk below its floor, before detailed routing starts
+route:
+	$(ORFS) grt
+	$(ORFS) route
+	$(MAKE) --no-print-directory route-reports
+
+route-reports:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=5_report_timing \
+		REPORT_ODB=5_route.odb REPORT_SDC=5_route.sdc
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_egress.tcl RUN_LOG_NAME_STEM=5_report_egress_$$corner \
+			REPORT_ODB=5_route.odb REPORT_CORNER=$$corner || exit 1; \
+	done
+
+gds:
+	@echo "make $@: not written yet, the flow ends at detailed routing" >&2
 	@exit 1
 
 # checks on every landing, as .ci/run calls them

@@ -10,7 +10,7 @@ export FLOW_VARIANT ?= base
 export NUM_CORES = 8
 
 # views
-SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 IO_LIB_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
 
@@ -59,6 +59,22 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export DONT_BUFFER_PORTS = 1
 
+# clock tree
+# the kit's fanout limit of 8 binds the clock nets too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 200
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export CONSTRAINTS_SDC = $(FLOW_DIR)/flow.sdc
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_check.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
 # every stage
-export HOLD_SLACK_MARGIN = 0.05
+# margins over the repair's own parasitics: from global route to extraction, setup fell by up to 0.35 ns
+# and hold at the fast corner by up to 0.15 ns
+export SETUP_SLACK_MARGIN = 0.3
+export HOLD_SLACK_MARGIN = 0.2
 export SKIP_REPORT_METRICS = 1

@@ -4,19 +4,21 @@ Runs
 
 Every run is on the full RTL at the slow corner (1.08 V, 125 C) with the func constraints, scan
 flops in place and 5% derates. Placement timing uses ideal clocks and parasitics estimated from
-placement, so it is the trial figure that the floorplan and the RTL are judged by, not sign-off.
-Hold, global-route overflow and DRC are not run before the clock tree and routing exist.
+placement, so it is the trial figure that the floorplan and the RTL are judged by. Routed timing
+uses propagated clocks and parasitics extracted by OpenROAD from the routed database, which is the
+flow's figure and not sign-off. Hold, global-route overflow and DRC are not run before the clock
+tree and routing exist. Cell area excludes filler cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 12 10 10 8 12 8 14
+   :widths: 14 14 14 10 10 14 8 8 12
 
    * - run
      - commit
      - stage reached
      - core_clk WNS (ns)
      - core_clk TNS (ns)
-     - hold
+     - worst hold (ns)
      - overflow
      - DRC
      - cell area (um2)
@@ -56,6 +58,33 @@ Hold, global-route overflow and DRC are not run before the clock tree and routin
      - not run
      - not run
      - 1,062,954
+   * - rt1
+     - 3ee48ed with the first clock hooks
+     - detailed routing
+     - -0.312
+     - not recorded
+     - -0.108 (fast)
+     - 0
+     - 0
+     - 1,172,349
+   * - rt2
+     - rt1 with egress delay chains and repair margins
+     - detailed routing, stopped in antenna repair
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 0
+     - not recorded
+   * - rt3
+     - the commit that adds the clock and route hooks
+     - detailed routing with antenna repair
+     - -0.068
+     - -0.068
+     - -0.047 (fast), -0.006 (slow)
+     - 0
+     - 0
+     - 1,185,444
 
-The runs are described in the record *First placement of the full chip*, which covers the synthesis
-style, timing-driven placement and the counter width.
+The placement runs are described in the record *First placement of the full chip*, and the routed
+runs in *First clock tree and routing*.

@@ -1,0 +1,42 @@
+# egress pins against their forwarded clocks, one corner loaded
+# With both corners in one session a generated clock's latency mixes them, so these pins are timed here
+# in a session of their own for each corner.
+set corner $::env(REPORT_CORNER)
+foreach library [expr {$corner == "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
+# the project's constraints, since the flow's own copy leaves these pins out
+read_sdc $::env(CONSTRAINTS_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set stage [file rootname $::env(REPORT_ODB)]
+
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+  read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+
+set report [open $::env(REPORTS_DIR)/${stage}_egress_$corner.rpt w]
+puts $report "$stage, $corner corner alone, parasitics $parasitics"
+puts $report [format "%-14s %9s %9s" pin "setup" "hold"]
+foreach port [lsort [lmap object [get_ports {w_out_data* w_out_frame e_out_data* e_out_frame}] { get_name $object }]] {
+  set setup [get_property [lindex [find_timing_paths -to [get_ports $port] -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -to [get_ports $port] -path_delay min] 0] slack]
+  puts $report [format "%-14s %9.3f %9.3f" $port $setup $hold]
+}
+close $report
+puts [exec cat $::env(REPORTS_DIR)/${stage}_egress_$corner.rpt]

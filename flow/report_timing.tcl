@@ -1,0 +1,106 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
+set stage [file rootname $::env(REPORT_ODB)]
+set report [open $::env(REPORTS_DIR)/${stage}_timing.rpt w]
+
+proc say { channel text } {
+  puts $text
+  puts $channel $text
+  flush stdout
+}
+
+# parasitics: extracted once routed, estimated before
+set_propagated_clock [all_clocks]
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] == "SIGNAL" && [$net getWire] != "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { $routed } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
+  }
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+say $report "$stage, func constraints, propagated clocks, parasitics $parasitics"
+
+# worst and total negative slack per clock, setup and hold at each corner
+say $report [format "%-6s %-6s %-10s %9s %10s %9s" corner check clock "WNS (ns)" "TNS (ns)" endpoints]
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    foreach clock [lsort [lmap object [all_clocks] { get_name $object }]] {
+      # path objects do not outlive the next search, so their slack is read at once
+      set worst [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -group_path_count 1]
+      if { [llength $worst] == 0 } {
+        continue
+      }
+      set worst_slack [get_property [lindex $worst 0] slack]
+      set failing [find_timing_paths -path_group $clock -scenes $corner -path_delay $delay -slack_max 0.0 \
+        -group_path_count 1000000 -endpoint_path_count 1]
+      set total 0.0
+      foreach path $failing {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      say $report [format "%-6s %-6s %-10s %9.3f %10.3f %9d" $corner $check $clock $worst_slack $total \
+        [llength $failing]]
+    }
+  }
+}
+
+# macro clock pins against the registers
+# arrival_max is the late arrival at the slow corner and arrival_min the early one at the fast corner
+proc mean_arrival { pins side } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_${side}_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set macros [get_cells -hierarchical -filter "ref_name == $::env(SRAM_NAME)"]
+set macro_pins [get_pins -of_objects $macros \
+  -filter "name == A_CLK || name == B_CLK || name == A_BIST_CLK || name == B_BIST_CLK"]
+set register_pins {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if { [lsearch -exact $macro_pins $pin] < 0 } {
+    lappend register_pins $pin
+  }
+}
+foreach {corner side} {slow max fast min} {
+  set register_arrival [mean_arrival $register_pins $side]
+  set macro_arrival [mean_arrival $macro_pins $side]
+  say $report [format "%s: core_clk arrival, %d registers %.3f ns, %d macro clock pins %.3f ns, advance %.3f ns" \
+    $corner [llength $register_pins] $register_arrival [llength $macro_pins] $macro_arrival \
+    [expr {$register_arrival - $macro_arrival}]]
+}
+
+# worst paths at each corner
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    say $report "worst $check paths at $corner:"
+    set worst_paths {}
+    foreach path [find_timing_paths -scenes $corner -path_delay $delay -sort_by_slack -group_path_count 8 \
+      -endpoint_path_count 1] {
+      lappend worst_paths [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    foreach entry [lrange [lsort -real -index 0 $worst_paths] 0 7] {
+      say $report [format "%8.3f  %s -> %s" {*}$entry]
+    }
+  }
+}
+close $report
+
+# layout picture, supply nets hidden so that the signal routing shows, and every net hidden before routing
+set show_nets [expr {$routed ? "true" : "false"}]
+save_image -width 640 -display_option [list Nets/Signal $show_nets] -display_option [list Nets/Clock $show_nets] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {{Misc/Detailed view} true} $::env(WORK_HOME)/kingfisher_$::env(FLOW_VARIANT)_$stage.png
