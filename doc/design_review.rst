@@ -67,7 +67,8 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
      - Macro clock pins advanced about 1.0 ns at the slow corner, and the hold buffers still
        needed counted in the size.
      - sign-off timing of every macro input, placed and routed, at the slow and fast corners in
-       func and mbist
+       func and mbist. The first routed run (rt3) reached an advance of 0.65 ns at the slow corner
+       and 0.24 ns at the fast one after extraction, short of 1.0 ns, so this stays open.
    * - R7
      - medium
      - spi_miso launched on the falling edge keeps about 0.2 ns of the 40 ns output budget, and a
@@ -81,14 +82,17 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
        the column, and horizontal Metal5 straps cannot tie the Metal1 rails.
      - Read data in the channels, nets between channels north and south through the side regions
        with budgeted tracks, Metal1 rails tied to TopMetal1, Metal5 for the macro grid.
-     - global-route congestion map of the flow run and sign-off routing and grid checks
+     - global-route congestion map of the flow run and sign-off routing and grid checks. Run rt3
+       routed with no overflow, at most 35% of Metal2 used.
    * - R9
      - low
      - The egress setup spare of 6 ns left out the hold delay, which is about 1.5 ns at the fast
        corner and 3.3 ns at the slow corner.
      - Budget stated with the delay, which is sized at the fast corner and checked at the slow
        one, leaving about 2 ns.
-     - sign-off timing of the egress outputs, setup and hold at both corners
+     - sign-off timing of the egress outputs, setup and hold at both corners. Run rt3 has delay
+       chains ahead of the pads and reads +1.56 ns setup at the slow corner and +0.004 ns hold at
+       the fast corner in the flow's own extraction; without them (rt1) hold missed by 1.20 ns.
    * - R10
      - low
      - 24 pads of 80 um between 180 um corners, 140 um in from the edge, need exactly 2,560 um,
