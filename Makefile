@@ -55,11 +55,49 @@ route-reports:
 			REPORT_ODB=5_route.odb REPORT_CORNER=$$corner || exit 1; \
 	done
 
-# timing ECO: reads the routed and filled database, writes 5_route.odb again, so it can be repeated
+# the flow's routed timing beside the sign-off's on the same database: the worst setup endpoints of a
+# sign-off timing run (signoff run --only timing --out build/signoff-timing)
+SIGNOFF_TIMING ?= $(CURDIR)/build/signoff-timing
+CORRELATE_ODB ?= 6_final.odb
+.PHONY: correlate
+
+correlate:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/correlate.tcl RUN_LOG_NAME_STEM=6_correlate \
+		REPORT_ODB=$(CORRELATE_ODB) REPORT_SDC=$(basename $(CORRELATE_ODB)).sdc \
+		SIGNOFF_TSV=$(SIGNOFF_TIMING)/kingfisher/timing/func/slow_1p08V_125C/sta.tsv \
+		REPORT_OUT=$(WORK_HOME)/reports/ihp-sg13g2/kingfisher/$(FLOW_VARIANT)/correlation.txt
+
+# worst slack of every SRAM pin group in the sign-off's timing, and a comparison of the functional pins'
+# slack with and without the path exceptions, which shows whether any exception reaches them
+MACRO_PINS_ODB ?= $(RESULTS)/6_final.odb
+MACRO_PINS_SDC ?= constraints/func.sdc
+MACRO_PINS_OUT ?= $(CURDIR)/build/macro-pins
+MACRO_PINS_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+.PHONY: macro-pins
+
+macro-pins:
+	mkdir -p $(MACRO_PINS_OUT)
+	for drop in 0 1; do \
+		MACRO_LIBS="$(MACRO_PINS_LIBS)" MACRO_DB=$(MACRO_PINS_ODB) MACRO_SDC=$(MACRO_PINS_SDC) MACRO_DROP=$$drop \
+		MACRO_OUT=$(MACRO_PINS_OUT)/exceptions_$$drop.tsv openroad -exit flow/macro_exceptions.tcl \
+		> $(MACRO_PINS_OUT)/exceptions_$$drop.log 2>&1 || exit 2; \
+	done
+	python3 scripts/macro_pins.py --exceptions $(MACRO_PINS_OUT) $(SIGNOFF_TIMING) > $(MACRO_PINS_OUT)/macro_pins.txt; \
+		status=$$?; cat $(MACRO_PINS_OUT)/macro_pins.txt; exit $$status
+
+# timing ECO at the sign-off's parasitics: hold under the shift constraints, then the functional repair and
+# the routing of what changed; reads the routed and filled database and writes 5_route.odb again, so it
+# can be repeated
 .PHONY: eco
 
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+		ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_route.odb
+	$(MAKE) --no-print-directory route-reports
 
 # final database and the flow's own stream, then seal ring and fill (flow/gds.mk)
 .PHONY: final signoff
@@ -70,6 +108,7 @@ final:
 include flow/gds.mk
 include flow/scan.mk
 include flow/power.mk
+include flow/handoff.mk
 
 # the whole chip from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff:

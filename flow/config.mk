@@ -37,6 +37,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7143
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 
+# parasitics for the estimates, in place of the platform's setRC.tcl (see the file)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
 # floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
@@ -73,9 +76,10 @@ export CONSTRAINTS_SDC = $(FLOW_DIR)/flow.sdc
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_check.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# timing ECO on the routed database, margins over its own extraction
+# timing ECO on the routed database, margins over the sign-off's parasitics
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
 
 # every stage
 # margins over the repair's own parasitics: from global route to extraction, setup fell by up to 0.35 ns

@@ -204,7 +204,12 @@ foreach delay $egress_delays {
   $delay setDoNotTouch 1
 }
 
+# test_mode is held low by the functional constraints, but its nets and the logic behind them switch in
+# test, so slew and load are repaired with it free
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set_case_analysis 0 [get_ports test_mode]
 repair_timing_helper
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -1,7 +1,20 @@
-# timing ECO on the routed database: repair with extracted parasitics, legalize, and reroute only what changed
+# timing ECO on the routed database at the sign-off's parasitics, in one of two sessions:
+#   ECO_MODE=shift  hold repair under the shift constraints; new cells placed, their nets left unrouted
+#   ECO_MODE=func   slew, load, hold and setup repair under the functional constraints, then the nets that
+#                   changed or lost their wires are routed again
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
+set mode $::env(ECO_MODE)
+if { $mode == "shift" } {
+  read_sdc $::env(PROJECT_DIR)/constraints/shift.sdc
+} else {
+  read_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+source $::env(LAYER_PARASITICS_FILE)
+source $::env(PROJECT_DIR)/flow/extract.tcl
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
 
 proc say { text } {
   puts $text
@@ -9,8 +22,10 @@ proc say { text } {
 }
 
 proc worst { corner delay } {
-  set path [find_timing_paths -path_group core_clk -scenes $corner -path_delay $delay -group_path_count 1]
-  return [format %.3f [get_property [lindex $path 0] slack]]
+  set slacks [lmap path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] {
+    get_property $path slack
+  }]
+  return [format %.3f [tcl::mathfunc::min {*}$slacks]]
 }
 
 proc failing { corner delay } {
@@ -18,68 +33,129 @@ proc failing { corner delay } {
     -group_path_count 100000 -endpoint_path_count 1]]
 }
 
-# parasitics of the routed layout, one extraction read at both corners
-set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+proc summary { label } {
+  say "eco $::mode $label: setup slow [worst slow max] ns ([failing slow max] endpoints),\
+ hold fast [worst fast min] ns ([failing fast min] endpoints), hold slow [worst slow min] ns\
+ ([failing slow min] endpoints)"
 }
-say "eco before: setup slow [worst slow max] ns ([failing slow max] endpoints), hold fast [worst fast min] ns\
- ([failing fast min] endpoints), hold slow [worst slow min] ns ([failing slow min] endpoints)"
 
+# what each instance and net looks like before the repair
+proc snapshot { block } {
+  set state {}
+  foreach inst [$block getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  foreach net [$block getNets] {
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+kf_extract $::env(RESULTS_DIR)/5_4_eco_${mode}_before.spef
+summary before
+
+set before [snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-# slew and load from the extraction, with test_mode free so that its own nets are repaired too, since the
-# flow's constraints hold it constant
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-set_case_analysis 0 [get_ports test_mode]
+if { $mode == "shift" } {
+  # the functional constraints leave the paths into the synchronizers' first stages unchecked for hold,
+  # but in shift every domain runs on core_clk, so those paths need hold buffers of their own
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
+} else {
+  # slew and load, with test_mode free, since nets that it holds constant here switch in test
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
 
-# hold first at the fast corner, then setup at the slow one, within the margins of the flow
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
-# new buffers on routed nets stopped the repair with a crash (RSZ-0075, then signal 11), so setup is
-# repaired by sizing, pin swaps and clones alone
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence "unbuffer,sizeup,swap,clone"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE)
+}
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before inst $name] && [lindex [dict get $before inst $name] 0] == [[$inst getMaster] getName] } {
+    if { [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# the detailed router takes every net from its guide again once it runs, and reads its own jogs at pad and
-# macro pins as errors (DRT-1010), so every signal and clock wire is removed and the design is routed
-# again from the incremental global route
-set rerouted 0
+# nets to route again: new nets, nets whose pins changed or moved, nets without wires, and every net on a
+# macro or pad pin, because the detailed router reads its own off-grid jogs to those pins as errors
+# (DRT-1010) once they are in the database
+set changed_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if { ![dict exists $before inst $name] || [dict get $before inst $name] != $now } {
+    dict set changed_insts $name 1
+  }
+}
+set reroute {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {SIGNAL CLOCK} } {
     continue
   }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  set name [$net getName]
+  set pins {}
+  set touched 0
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    set master [[$iterm getInst] getMaster]
+    if { [dict exists $changed_insts $inst_name] || [$master isBlock] || [$master isPad] } {
+      set touched 1
+    }
+  }
+  if { $touched || ![dict exists $before net $name] || [dict get $before net $name] != [lsort $pins] \
+    || [$net getWire] == "NULL" } {
+    lappend reroute $net
   }
 }
-say "eco: $rerouted nets to route again"
-global_route -end_incremental
+say "eco $mode: [dict size $changed_insts] instances new, resized or moved, [llength $reroute] nets to route"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+if { $mode == "shift" } {
+  # the functional session routes these nets with its own
+  foreach net $reroute {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  summary after
+  orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+  exit
+}
+
+foreach net $reroute {
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# the same extraction after the change
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-}
-say "eco after: setup slow [worst slow max] ns ([failing slow max] endpoints), hold fast [worst fast min] ns\
- ([failing fast min] endpoints), hold slow [worst slow min] ns ([failing slow min] endpoints)"
+kf_extract $::env(RESULTS_DIR)/5_4_eco_${mode}_after.spef
+summary after
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

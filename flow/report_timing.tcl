@@ -19,13 +19,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if { $routed } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$stage.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
-  }
-  set parasitics extracted
+  source $::env(PROJECT_DIR)/flow/extract.tcl
+  kf_extract $::env(RESULTS_DIR)/$stage.spef
+  set parasitics "extracted, capacitance scaled 1.12 at slow and 0.88 at fast"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
@@ -81,6 +77,35 @@ foreach {corner side} {slow max fast min} {
     $corner [llength $register_pins] $register_arrival [llength $macro_pins] $macro_arrival \
     [expr {$register_arrival - $macro_arrival}]]
 }
+
+# register clock arrival by region: west of the macro column, inside it (the channels between banks) and
+# east of it; the spread in a region is its skew
+set column_left 1e9
+set column_right -1e9
+foreach macro $macros {
+  set box [[sta::sta_to_db_inst $macro] getBBox]
+  set column_left [expr {min($column_left, [ord::dbu_to_microns [$box xMin]])}]
+  set column_right [expr {max($column_right, [ord::dbu_to_microns [$box xMax]])}]
+}
+foreach pin $register_pins {
+  set x [ord::dbu_to_microns [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0]]
+  set region [expr {$x < $column_left ? "west" : ($x > $column_right ? "east" : "column")}]
+  lappend region_pins($region) $pin
+}
+foreach {corner side} {slow max fast min} {
+  foreach region {west column east} {
+    if { ![info exists region_pins($region)] } {
+      continue
+    }
+    set arrivals [lmap pin $region_pins($region) { get_property $pin arrival_${side}_rise }]
+    say $report [format "%s: core_clk registers %-6s %5d, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
+      $corner $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+      [mean_arrival $region_pins($region) $side] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  }
+}
+set hold_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
+say $report "hold buffers: $hold_buffers"
 
 # worst paths at each corner
 foreach corner {slow fast} {

@@ -9,7 +9,7 @@ results=build/flow/results/ihp-sg13g2/kingfisher/$variant
 mkdir -p build/signoff-logs
 
 # layout
-for stage in synth place cts route final gds; do
+for stage in synth place cts route eco final gds handoff-tables; do
   echo "== build: make $stage"
   if ! make --no-print-directory "$stage" FLOW_VARIANT="$variant" > "build/signoff-logs/$stage.log" 2>&1; then
     tail -20 "build/signoff-logs/$stage.log"
@@ -52,8 +52,11 @@ step floorplan make --no-print-directory check-floorplan FLOW_VARIANT="$variant"
 step routed-layers make --no-print-directory check-floorplan FLOW_VARIANT="$variant" FLOORPLAN_DB="$results/6_final.odb" FLOORPLAN_ARGS=--final
 step scan-chains make --no-print-directory check-scan FLOW_VARIANT="$variant" SCAN_DB="$results/6_final.odb"
 step scan-shift make --no-print-directory scan-shift FLOW_VARIANT="$variant" SCAN_NETLIST="$results/6_final.v"
+step correlation make --no-print-directory correlate FLOW_VARIANT="$variant" SIGNOFF_TIMING=build/signoff
+step macro-pins make --no-print-directory macro-pins FLOW_VARIANT="$variant" SIGNOFF_TIMING=build/signoff
 step reset-xcheck make --no-print-directory reset-xcheck
 step power-bist make --no-print-directory power-bist FLOW_VARIANT="$variant"
+step handoff make --no-print-directory handoff FLOW_VARIANT="$variant"
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
