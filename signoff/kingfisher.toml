@@ -110,3 +110,14 @@ reason = "the flow stitches the scan chains after placement and puts each chain'
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another, open while the launching clock is low"
+
+# hand-off tables, made by make handoff-tables from the final database
+[[rebuilt]]
+committed = "handoff/scan_chains.tsv"
+built = "build/handoff/scan_chains.tsv"
+[[rebuilt]]
+committed = "handoff/pads.tsv"
+built = "build/handoff/pads.tsv"
+[[rebuilt]]
+committed = "handoff/leads.tsv"
+built = "build/handoff/leads.tsv"

@@ -1,0 +1,125 @@
+===========================
+Kingfisher-PPX power and IR
+===========================
+
+Kingfisher-PPX draws its core power from four VDD and VSS pad pairs, one on each side, into a core ring
+on TopMetal1 and TopMetal2 and a grid of TopMetal straps over the core, with Metal5 straps over the
+macros. The specification bounds the static IR drop at 3% of the 1.2 V supply on each rail (36 mV).
+Because the BIST keeps twelve macro ports busy in every cycle while the workload gives each bank about
+0.2 accesses a cycle, power is measured for both and the drop is taken at the higher of the two
+(design review finding R12).
+
+Method
+======
+
+The figures below come from ``make power-bist`` (scripts/power_bist.py) on the final database of run
+base and its extracted parasitics (6_final.spef). The final netlist is simulated at gate level without
+delays, with cell models made from the typical Liberty functions, under the bench runs test=workload
+and test=bist. Power is computed by OpenROAD at the typical corner (1.20 V, 25 C) from the activity of
+a window of each run, in which 261,722 pins took their activity from the simulation and 518 had it
+propagated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - run
+     - window
+     - length
+   * - workload
+     - from the end of bring-up, all 24 egress slots mapped, west line +20 ppm, east -20 ppm
+     - 125.0 us (one SONET frame)
+   * - BIST
+     - from the first macro port in BIST to bist_done, started in mid-traffic
+     - 18.33 us
+
+Power
+=====
+
+Core power is the total less the pads. The pads' share is mostly the 10 pF board load on each output,
+which is drawn from IOVDD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - group (mW)
+     - workload
+     - BIST
+   * - sequential
+     - 52.25
+     - 54.26
+   * - combinational
+     - 8.91
+     - 9.52
+   * - clock
+     - 64.07
+     - 64.07
+   * - macro
+     - 8.58
+     - 26.53
+   * - pad
+     - 56.73
+     - 20.81
+   * - total
+     - 190.54
+     - 175.19
+   * - core (total less pads)
+     - 133.81
+     - 154.38
+
+The BIST run's core power is 1.154 times the workload's. Of the 20.6 mW between them, 17.9 mW is in
+the macros. The IR drop is therefore taken at the BIST run's power.
+
+The sign-off's own power check, on the whole of test=workload (915 us, bring-up included) with the
+sign-off's extraction, reads 170.9 mW in total and 44.0 mW in the pads, so 127.0 mW in the core. The
+specification sets no bound on power, and the two workload figures come from different windows.
+
+IR drop
+=======
+
+The static drop is computed by OpenROAD's grid analysis with the BIST run's activity, a source at the
+inner edge of each of the four VDD or VSS pads, and the outputs unloaded, so that the board load stays
+out of the core rails. The grid then carries 158.3 mW, the BIST run's core power and 3.9 mW of the
+pads' own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - rail
+     - worst drop
+     - of 1.2 V
+     - average
+     - limit
+   * - VDD
+     - 31.46 mV
+     - 2.62%
+     - 15.4 mV
+     - 36 mV, 3%
+   * - VSS
+     - 14.41 mV
+     - 1.20%
+     - 9.9 mV
+     - 36 mV, 3%
+
+The worst VDD node is at a clock buffer of the core_clk tree at (892, 1845) um, west of the upper macro
+pair. The worst drops are read from the node voltages, and the tool's own summary rounds them to
+3.15e-2 V and 1.44e-2 V, which scripts/power_bist.py prints as 2.625% and 1.200%.
+
+.. figure:: ../runs/ir-bist-base.png
+   :alt: static IR drop of VDD and VSS at the BIST run's power, run base
+
+   Static drop of VDD (left) and rise of VSS (right) at the BIST run's power, run base, on one scale
+   from 0 to the 36 mV limit. Each square is the worst node in 10 um, grey has no node (macros,
+   keep-out, pad ring), and the white squares are the supply pad sources. Made by ``make ir-map
+   IR_MAP_DATA=build/power`` (scripts/ir_map.py) from the node voltages of the power run.
+
+Limits of these figures
+=======================
+
+* The sign-off's own IR check could not run on run base. The supply pins of the 156 scan-input and
+  egress delay cells were on no net, so it could not count their current, and it stands open in the
+  sign-off. The same open pins leave those cells' current out of the drop above.
+* The activity comes from simulation without delays, so glitch power is left out.
+* The grid analysis is static and at the typical corner. The parasitics are the flow's extraction.
