@@ -1,7 +1,6 @@
 # timing ECO on the routed database at the sign-off's parasitics, in one of two sessions:
 #   ECO_MODE=shift  hold repair under the shift constraints; new cells placed, their nets left unrouted
-#   ECO_MODE=func   slew, load, hold and setup repair under the functional constraints, then the nets that
-#                   changed or lost their wires are routed again
+#   ECO_MODE=func   slew, load, hold and setup repair under the functional constraints, then routing
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -141,11 +140,18 @@ if { $mode == "shift" } {
   exit
 }
 
-foreach net $reroute {
-  if { [$net getWire] != "NULL" } {
+# A fresh session's incremental global route gives every net a new guide, and the detailed router then
+# routes every net again over the wires left in place: with only the changed, unwired and macro or pad
+# nets cleared, run b2 stood at 755,806 violations after its first pass. So every signal and clock wire
+# is cleared, and the whole design is routed from the new guides.
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
 }
+say "eco $mode: wires of $cleared nets cleared"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log

@@ -37,10 +37,12 @@ step() {
 }
 
 # the command's verdict is its last line; OPEN means that every miss is on the pending list
-# the first run writes runs/signoff.csv, which later runs are held to; after a change that moves the
-# figures, record again by hand and commit the file
+# the first run writes runs/signoff.csv, which later runs are held to; a run of record after a change
+# that moves the figures is started with SIGNOFF_RECORD=1, and the file is committed
 record=()
-[ -f runs/signoff.csv ] || record=(--record)
+if [ ! -f runs/signoff.csv ] || [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 
 signoff_step() {
   signoff run signoff/kingfisher.toml -j 8 -D variant="$variant" "${record[@]}" 2>&1 | tee build/signoff-logs/signoff.log
