@@ -11,10 +11,11 @@ import csv
 import os
 import struct
 import sys
-import tomllib
 import zlib
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+import power_bist  # noqa: E402
 SUPPLY_VOLTS = 1.2
 NETS = [("VDD", SUPPLY_VOLTS), ("VSS", 0.0)]
 BIN_UM = 10.0
@@ -45,13 +46,10 @@ class CannotRun(Exception):
 
 
 def read_limit():
-    path = os.path.join(ROOT, "signoff", "kingfisher.limits.toml")
-    with open(path, "rb") as handle:
-        limits = tomllib.load(handle)
     try:
-        return float(limits["limits"]["ir_drop_pct"])
-    except KeyError:
-        raise CannotRun(f"no ir_drop_pct in {path}")
+        return power_bist.read_limit()
+    except power_bist.StepFailed as problem:
+        raise CannotRun(str(problem))
 
 
 def read_nodes(path, reference):
