@@ -107,6 +107,7 @@ final:
 
 include flow/gds.mk
 include flow/scan.mk
+include flow/ram_test.mk
 include flow/power.mk
 include flow/handoff.mk
 

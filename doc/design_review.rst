@@ -159,8 +159,11 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
    * - S4
      - medium
      - No production test covers the functional input pins of the SRAMs.
-     - Fixed in part. Functional MEN, BIST_MEN and BIST_EN are held low while test_mode and
-       scan_en are both high, so shifting cannot disturb a macro. Scan patterns that launch into
-       the functional macro ports are still needed.
-     - test=bist for the hold of the enables. Patterns through the functional macro ports stay
-       open until scan patterns exist.
+     - Fixed. Functional MEN, BIST_MEN and BIST_EN are held low while test_mode and scan_en are
+       both high, so shifting cannot disturb a macro. RAM-sequential scan patterns (document
+       *RAM-sequential macro test*) write through port A and read through port B of all six macros
+       after a March C- run that clears every word. They read port A's output through the BIST
+       port, because March C- reads only zeros there and cannot see a data-out bit stuck at 0.
+     - test=bist for the hold of the enables. ``make ram-test`` on the final netlist of run base
+       gives every expected bit of 32 loads and detects 1,770 of 2,568 stuck-at faults at the
+       functional macro pins; the other 798 lie on pins whose tie-offs make them redundant.

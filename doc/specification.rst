@@ -575,8 +575,9 @@ the head's clock arrives up to 2.0 ns after the clock pad. While it shifts, the 
 test_mode, scan_en, rst_n and spi_cs_n high and clocks core_clk at 25 MHz.
 
 While test_mode and scan_en are both high, each bank holds functional MEN, BIST_MEN and BIST_EN of
-its macro low, so shifting cannot write a macro. The functional input pins of the macros are then
-covered only by scan patterns that launch into them, which stay open until scan patterns exist.
+its macro low, so shifting cannot write a macro. The functional pins of the macros are tested by
+RAM-sequential scan patterns that write through port A and read through port B (document
+*RAM-sequential macro test*).
 
 Floorplan
 =========

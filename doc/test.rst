@@ -393,4 +393,4 @@ Functional-port test of the macros
 The BIST reaches the macros only through their BIST ports, and scan stops at the macro pins, so the
 functional input pins of the macros need patterns of their own. These RAM-sequential patterns write
 and read the macros through their functional ports from the scan chains. They are built and run by
-``make ram-test``, and their procedure and coverage are described with that test.
+``make ram-test``, and their procedure and coverage are given in *Kingfisher-PPX RAM-sequential macro test*.

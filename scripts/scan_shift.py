@@ -62,29 +62,34 @@ module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
 endmodule
 """
 
-# inputs change 5 ns after the falling edge and outputs are sampled 5 ns before the rising one
-BENCH = """`timescale 1ns/1ps
-module scan_shift_tb;
-  reg core_clk = 1'b0;
+# the chip in test mode, with SCAN_ENABLE left for a constant or a bench signal
+CHIP_SIGNALS = """  reg core_clk = 1'b0;
   reg [7:0] w_in_data = 8'h00;
   reg [7:0] e_in_data = 8'h00;
   wire [7:0] w_out_data;
   wire [7:0] e_out_data;
   wire w_out_frame, e_out_frame, w_out_clk, e_out_clk, spi_miso, irq_n, bist_done, bist_fail;
-  reg [7:0] pattern [0:CYCLES - 1];
-  integer cycle;
-  integer samples;
+"""
 
-  kingfisher dut (
+CHIP_INSTANCE = """  kingfisher dut (
     .w_in_data (w_in_data), .w_in_frame (1'b0), .w_in_clk (1'b0),
     .w_out_data (w_out_data), .w_out_frame (w_out_frame), .w_out_clk (w_out_clk),
     .e_in_data (e_in_data), .e_in_frame (1'b0), .e_in_clk (1'b0),
     .e_out_data (e_out_data), .e_out_frame (e_out_frame), .e_out_clk (e_out_clk),
     .core_clk (core_clk), .eg_clk (1'b0), .sys_fp (1'b0), .rst_n (1'b1),
     .spi_sclk (1'b0), .spi_cs_n (1'b1), .spi_mosi (1'b0), .spi_miso (spi_miso), .irq_n (irq_n),
-    .test_mode (1'b1), .scan_en (1'b1), .bist_done (bist_done), .bist_fail (bist_fail)
+    .test_mode (1'b1), .scan_en (SCAN_ENABLE), .bist_done (bist_done), .bist_fail (bist_fail)
   );
+"""
 
+# inputs change 5 ns after the falling edge and outputs are sampled 5 ns before the rising one
+BENCH = """`timescale 1ns/1ps
+module scan_shift_tb;
+CHIP_SIGNALS  reg [7:0] pattern [0:CYCLES - 1];
+  integer cycle;
+  integer samples;
+
+CHIP_INSTANCE
   initial begin
     $readmemb("pattern.mem", pattern);
     samples = $fopen("samples.txt", "w");
@@ -101,7 +106,11 @@ module scan_shift_tb;
     $finish;
   end
 endmodule
-"""
+""".replace("CHIP_SIGNALS", CHIP_SIGNALS).replace("CHIP_INSTANCE", CHIP_INSTANCE.replace("SCAN_ENABLE", "1'b1"))
+
+# two-state netlist simulation with unknowns drawn at random
+VERILATOR_OPTIONS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
+                     "--x-assign", "unique", "--x-initial", "unique"]
 
 WRITE_NETLIST = """read_db {database}
 write_verilog {netlist}
@@ -243,8 +252,7 @@ def build_and_run(simulator, work, sources, cycles, seed, timeout):
     bench.write_text(BENCH.replace("CYCLES", str(cycles)))
     files = [str(bench)] + [str(source) for source in sources]
     if simulator == "verilator":
-        build = [tool("verilator"), "--binary", "--timing", "-j", "2", "--threads", "1", "-Wno-fatal", "-Wno-lint",
-                 "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "--x-assign", "unique", "--x-initial", "unique",
+        build = [tool("verilator"), "--binary", "--timing", "-j", "2", "--threads", "1"] + VERILATOR_OPTIONS + [
                  "--top-module", BENCH_TOP, "-Mdir", str(work / "verilator"), "-o", "scan_shift_sim"] + files
         simulate = [str(work / "verilator" / "scan_shift_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
     else:

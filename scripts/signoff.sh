@@ -56,6 +56,7 @@ step scan-chains make --no-print-directory check-scan FLOW_VARIANT="$variant" SC
 step scan-shift make --no-print-directory scan-shift FLOW_VARIANT="$variant" SCAN_NETLIST="$results/6_final.v"
 step correlation make --no-print-directory correlate FLOW_VARIANT="$variant" SIGNOFF_TIMING=build/signoff
 step macro-pins make --no-print-directory macro-pins FLOW_VARIANT="$variant" SIGNOFF_TIMING=build/signoff
+step ram-test make --no-print-directory ram-test FLOW_VARIANT="$variant" RAM_TEST_NETLIST="$results/6_final.v"
 step reset-xcheck make --no-print-directory reset-xcheck
 step power-bist make --no-print-directory power-bist FLOW_VARIANT="$variant"
 step handoff make --no-print-directory handoff FLOW_VARIANT="$variant"
