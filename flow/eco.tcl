@@ -67,6 +67,12 @@ if { $mode == "shift" } {
   # but in shift every domain runs on core_clk, so those paths need hold buffers of their own
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
 } else {
+  # The repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
+  # the extracted parasitics it saw its own new nets without any (EST-0027), so it split a fanout of 9
+  # under a buf_1 in run s2 and took a path from +0.757 ns to -0.134 ns.
+  estimate_parasitics -global_routing
+  summary "at global-route estimates"
+
   # slew and load, with test_mode free, since nets that it holds constant here switch in test
   unset_case_analysis [get_ports test_mode]
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -93,9 +99,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets to route again: new nets, nets whose pins changed or moved, nets without wires, and every net on a
-# macro or pad pin, because the detailed router reads its own off-grid jogs to those pins as errors
-# (DRT-1010) once they are in the database
+# nets that changed: new nets, nets whose pins changed or moved, and nets without wires
 set changed_insts {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -115,8 +119,7 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst_name [[$iterm getInst] getName]
     lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-    set master [[$iterm getInst] getMaster]
-    if { [dict exists $changed_insts $inst_name] || [$master isBlock] || [$master isPad] } {
+    if { [dict exists $changed_insts $inst_name] } {
       set touched 1
     }
   }
@@ -125,10 +128,11 @@ foreach net [$block getNets] {
     lappend reroute $net
   }
 }
-say "eco $mode: [dict size $changed_insts] instances new, resized or moved, [llength $reroute] nets to route"
+say "eco $mode: [dict size $changed_insts] instances new, resized or moved, [llength $reroute] nets changed"
 
 if { $mode == "shift" } {
-  # the functional session routes these nets with its own
+  # the functional session routes these nets with the rest; the wires of unchanged nets stay, so that its
+  # repair starts from their extracted parasitics
   foreach net $reroute {
     if { [$net getWire] != "NULL" } {
       odb::dbWire_destroy [$net getWire]

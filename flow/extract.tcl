@@ -28,7 +28,8 @@ proc kf_lef_cut_resistance { lef } {
   return $values
 }
 
-proc kf_extract { spef } {
+# with alone set to slow or fast, the session has that corner loaded alone and reads only its copy
+proc kf_extract { spef { alone "" } } {
   set tech [ord::get_db_tech]
   dict for {layer ohms} [kf_lef_cut_resistance $::env(TECH_LEF)] {
     [$tech findLayer $layer] setResistance $ohms
@@ -37,6 +38,9 @@ proc kf_extract { spef } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach {corner scale} {slow 1.12 fast 0.88} {
+    if { $alone != "" && $corner != $alone } {
+      continue
+    }
     set scaled [file rootname $spef]_$corner.spef
     set in [open $spef]
     set out [open $scaled w]
@@ -53,6 +57,10 @@ proc kf_extract { spef } {
     if { !$done } {
       utl::error FLW 951 "no C_UNIT line in $spef"
     }
-    read_spef -corner $corner $scaled
+    if { $alone != "" } {
+      read_spef $scaled
+    } else {
+      read_spef -corner $corner $scaled
+    }
   }
 }

@@ -12,7 +12,12 @@ set kf_layer_rc {
   Metal4 6.31424E-04 1.66454E-04
   Metal5 6.84051E-04 8.57431E-05
 }
+# a session with one corner loaded names it in kf_corners
+set kf_loaded [expr {[info exists ::kf_corners] ? $::kf_corners : {slow fast}}]
 foreach {corner scale} {slow 1.12 fast 0.88} {
+  if { $corner ni $kf_loaded } {
+    continue
+  }
   foreach {layer resistance capacitance} $kf_layer_rc {
     set_layer_rc -corner $corner -layer $layer -resistance $resistance \
       -capacitance [expr {$capacitance * $scale}]

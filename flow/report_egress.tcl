@@ -2,13 +2,15 @@
 # With both corners in one session a generated clock's latency mixes them, so these pins are timed here
 # in a session of their own for each corner.
 set corner $::env(REPORT_CORNER)
+define_corners $corner
 foreach library [expr {$corner == "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}] {
-  read_liberty $library
+  read_liberty -corner $corner $library
 }
 read_db $::env(RESULTS_DIR)/$::env(REPORT_ODB)
 # the project's constraints, since the flow's own copy leaves these pins out
 read_sdc $::env(CONSTRAINTS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+set ::kf_corners $corner
+source $::env(PROJECT_DIR)/flow/parasitics.tcl
 set_propagated_clock [all_clocks]
 set stage [file rootname $::env(REPORT_ODB)]
 
@@ -20,11 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if { $routed } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
-  read_spef $::env(RESULTS_DIR)/${stage}_$corner.spef
-  set parasitics extracted
+  source $::env(PROJECT_DIR)/flow/extract.tcl
+  kf_extract $::env(RESULTS_DIR)/${stage}_egress_$corner.spef $corner
+  set parasitics "extracted, capacitance scaled for the corner"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

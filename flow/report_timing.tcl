@@ -87,7 +87,12 @@ foreach macro $macros {
   set column_left [expr {min($column_left, [ord::dbu_to_microns [$box xMin]])}]
   set column_right [expr {max($column_right, [ord::dbu_to_microns [$box xMax]])}]
 }
+# core_clk also reaches the line and SPI trees through their clock muxes, so only the registers on the core
+# register tree are counted here
 foreach pin $register_pins {
+  if { ![string match *core_clk_core_regs* [get_full_name [get_nets -of_objects $pin]]] } {
+    continue
+  }
   set x [ord::dbu_to_microns [lindex [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] 0]]
   set region [expr {$x < $column_left ? "west" : ($x > $column_right ? "east" : "column")}]
   lappend region_pins($region) $pin
@@ -97,14 +102,22 @@ foreach {corner side} {slow max fast min} {
     if { ![info exists region_pins($region)] } {
       continue
     }
-    set arrivals [lmap pin $region_pins($region) { get_property $pin arrival_${side}_rise }]
-    say $report [format "%s: core_clk registers %-6s %5d, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns" \
-      $corner $region [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-      [mean_arrival $region_pins($region) $side] \
-      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+    set arrivals [lsort -real [lmap pin $region_pins($region) { get_property $pin arrival_${side}_rise }]]
+    set count [llength $arrivals]
+    set low [lindex $arrivals [expr {$count / 100}]]
+    set high [lindex $arrivals [expr {$count - 1 - $count / 100}]]
+    say $report [format "%s: core register tree %-6s %5d, arrival %.3f to %.3f ns, mean %.3f ns, spread %.3f ns,\
+ 1st to 99th percentile %.3f ns" $corner $region $count [lindex $arrivals 0] [lindex $arrivals end] \
+      [mean_arrival $region_pins($region) $side] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+      [expr {$high - $low}]]
   }
 }
-set hold_buffers [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] hold*]]
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [string match hold* [lindex [split [$inst getName] /] end]] } {
+    incr hold_buffers
+  }
+}
 say $report "hold buffers: $hold_buffers"
 
 # worst paths at each corner
