@@ -124,6 +124,22 @@ test:
 ci:
 	scripts/ci.sh
 
+# unit benches, cycle-exact at the module pins: a counter increment against its clear-on-read, and a
+# latch set against its W1C clear
+UNIT_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+.PHONY: unit-benches
+
+unit-benches:
+	mkdir -p build/unit/event_counters build/unit/host_regs
+	verilator $(UNIT_BENCH_FLAGS) --Mdir build/unit/event_counters --top-module event_counters_tb \
+		rtl/event_counters.sv tb/event_counters_tb.sv -o bench > build/unit-event_counters.log 2>&1
+	build/unit/event_counters/bench | tee build/unit-event_counters.run | tail -3
+	grep -q '^BENCH PASS' build/unit-event_counters.run
+	verilator $(UNIT_BENCH_FLAGS) --Mdir build/unit/host_regs --top-module host_regs_tb \
+		rtl/synchronizer.sv rtl/host_regs.sv tb/host_regs_tb.sv -o bench > build/unit-host_regs.log 2>&1
+	build/unit/host_regs/bench | tee build/unit-host_regs.run | tail -3
+	grep -q '^BENCH PASS' build/unit-host_regs.run
+
 # four-state reset check: no chip output unknown after reset
 .PHONY: reset-xcheck
 
