@@ -364,8 +364,6 @@ the traced order. The comment lines at its head give each chain's pins and count
      - flop or lockup
    * - instance
      - instance name in the final netlist, without escapes
-   * - cell
-     - library cell
    * - clock
      - functional clock domain of the element
    * - edge

@@ -67,7 +67,12 @@ if { $mode == "shift" } {
   # but in shift every domain runs on core_clk, so those paths need hold buffers of their own
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
 } else {
-  # The repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
+  # hold first, on the extraction: global-route estimates read the fast corner's hold up to 0.2 ns better
+  # (run s2: +0.168 ns where the extraction read -0.036 ns), and a new buffer's own net, which has no
+  # parasitics here, only makes the fix larger
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
+
+  # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
   # the extracted parasitics it saw its own new nets without any (EST-0027), so it split a fanout of 9
   # under a buf_1 in run s2 and took a path from +0.757 ns to -0.134 ns.
   estimate_parasitics -global_routing
@@ -78,7 +83,6 @@ if { $mode == "shift" } {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   set_case_analysis 0 [get_ports test_mode]
 
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE)
 }
 
@@ -157,7 +161,19 @@ foreach net [$block getNets] {
 }
 say "eco $mode: wires of $cleared nets cleared"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# antenna repair as the flow's own routing stages do it, on the global route and again after detailed
+# routing; without it the rerouted chip had 19 nets over the antenna ratio at sign-off
+repair_antennas -iterations 5
+check_placement -verbose
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set antenna_rounds 0
+while { [check_antennas] && $antenna_rounds < 3 } {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antenna.log
 
 filler_placement $::env(FILL_CELLS)

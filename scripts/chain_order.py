@@ -77,7 +77,7 @@ def trace_chains(block):
             flops += kind == "flop"
             seen[name] += 1
             clock, edge = clock_of(design, inst, core_clock_net)
-            rows.append((chain, position, kind, name, inst.getMaster().getName(), clock, edge,
+            rows.append((chain, position, kind, name, clock, edge,
                          "yes" if parity else "no"))
         scan_in = check_scan.SCAN_IN_PADS[chain]
         scan_out = check_scan.SCAN_OUT_PADS[chain]
@@ -121,7 +121,7 @@ def write(summary, rows, database, path):
     lines.append("# chain\tscan_in\tscan_in_pad\tscan_out\tscan_out_pad\tflops\tlockups")
     for chain, scan_in, in_pad, scan_out, out_pad, flops, lockups in summary:
         lines.append(f"# {chain}\t{scan_in}\t{in_pad}\t{scan_out}\t{out_pad}\t{flops}\t{lockups}")
-    lines.append("chain\tposition\tkind\tinstance\tcell\tclock\tedge\tinverted")
+    lines.append("chain\tposition\tkind\tinstance\tclock\tedge\tinverted")
     lines += ["\t".join(str(field) for field in row) for row in rows]
     os.makedirs(os.path.dirname(os.path.abspath(path)), exist_ok=True)
     partial = path + ".part"
