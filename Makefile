@@ -87,16 +87,18 @@ macro-pins:
 	python3 scripts/macro_pins.py --exceptions $(MACRO_PINS_OUT) $(SIGNOFF_TIMING) > $(MACRO_PINS_OUT)/macro_pins.txt; \
 		status=$$?; cat $(MACRO_PINS_OUT)/macro_pins.txt; exit $$status
 
-# timing ECO at the sign-off's parasitics: hold under the shift constraints, then the functional repair and
-# the routing of what changed; reads the routed and filled database and writes 5_route.odb again, so it
-# can be repeated
+# timing ECO at the sign-off's parasitics: hold under the shift and then the functional constraints, then
+# the functional repair and the routing; reads the routed and filled database and writes 5_route.odb
+# again, so it can be repeated
 .PHONY: eco
 
 eco:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
 		ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+		ECO_MODE=hold ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_hold.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-		ECO_MODE=func ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_route.odb
+		ECO_MODE=func ECO_INPUT=5_4_eco_hold.odb ECO_OUTPUT=5_route.odb
 	$(MAKE) --no-print-directory route-reports
 
 # final database and the flow's own stream, then seal ring and fill (flow/gds.mk)

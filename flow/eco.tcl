@@ -1,6 +1,7 @@
-# timing ECO on the routed database at the sign-off's parasitics, in one of two sessions:
+# timing ECO on the routed database at the sign-off's parasitics, in three sessions:
 #   ECO_MODE=shift  hold repair under the shift constraints; new cells placed, their nets left unrouted
-#   ECO_MODE=func   slew, load, hold and setup repair under the functional constraints, then routing
+#   ECO_MODE=hold   the same under the functional constraints
+#   ECO_MODE=func   slew, load and setup repair under the functional constraints, then routing
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -62,16 +63,14 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
-if { $mode == "shift" } {
-  # the functional constraints leave the paths into the synchronizers' first stages unchecked for hold,
-  # but in shift every domain runs on core_clk, so those paths need hold buffers of their own
+if { $mode in {shift hold} } {
+  # Hold is repaired on the extraction, since global-route estimates read the fast corner's hold up to
+  # 0.2 ns better (run s2: +0.168 ns where the extraction read -0.036 ns); a new buffer's own net, which
+  # has no parasitics here, only makes the fix larger. The functional constraints leave the paths into the
+  # synchronizers' first stages unchecked for hold, but in shift every domain runs on core_clk, so those
+  # paths get hold buffers in a session of their own.
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
 } else {
-  # hold first, on the extraction: global-route estimates read the fast corner's hold up to 0.2 ns better
-  # (run s2: +0.168 ns where the extraction read -0.036 ns), and a new buffer's own net, which has no
-  # parasitics here, only makes the fix larger
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
-
   # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
   # the extracted parasitics it saw its own new nets without any (EST-0027), so it split a fanout of 9
   # under a buf_1 in run s2 and took a path from +0.757 ns to -0.134 ns.
@@ -134,7 +133,7 @@ foreach net [$block getNets] {
 }
 say "eco $mode: [dict size $changed_insts] instances new, resized or moved, [llength $reroute] nets changed"
 
-if { $mode == "shift" } {
+if { $mode in {shift hold} } {
   # the functional session routes these nets with the rest; the wires of unchanged nets stay, so that its
   # repair starts from their extracted parasitics
   foreach net $reroute {
@@ -180,8 +179,10 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-kf_extract $::env(RESULTS_DIR)/5_4_eco_${mode}_after.spef
-summary after
-
+# written before the extraction, which drops the router's patches: written after it, the run of record
+# lost them and its routing check found 15,624 Metal2 and 2,822 Metal3 minimum-area markers
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+kf_extract $::env(RESULTS_DIR)/5_4_eco_${mode}_after.spef
+summary after
