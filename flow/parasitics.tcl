@@ -14,18 +14,18 @@ set kf_layer_rc {
 }
 # a session with one corner loaded names it in kf_corners
 set kf_loaded [expr {[info exists ::kf_corners] ? $::kf_corners : {slow fast}}]
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  if { $corner ni $kf_loaded } {
+foreach {kf_corner kf_scale} {slow 1.12 fast 0.88} {
+  if { $kf_corner ni $kf_loaded } {
     continue
   }
-  foreach {layer resistance capacitance} $kf_layer_rc {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $scale}]
+  foreach {kf_layer kf_resistance kf_capacitance} $kf_layer_rc {
+    set_layer_rc -corner $kf_corner -layer $kf_layer -resistance $kf_resistance \
+      -capacitance [expr {$kf_capacitance * $kf_scale}]
   }
-  set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $scale}]
-  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $scale}]
+  set_wire_rc -corner $kf_corner -signal -resistance 2.07259E-03 -capacitance [expr {1.73072E-04 * $kf_scale}]
+  set_wire_rc -corner $kf_corner -clock -resistance 2.48603E-03 -capacitance [expr {1.44812E-04 * $kf_scale}]
   # kOhm per cut
-  foreach {via resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
-    set_layer_rc -corner $corner -via $via -resistance $resistance
+  foreach {kf_via kf_resistance} {Via1 20.0E-3 Via2 20.0E-3 Via3 20.0E-3 Via4 20.0E-3 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+    set_layer_rc -corner $kf_corner -via $kf_via -resistance $kf_resistance
   }
 }
