@@ -71,7 +71,10 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
        and 0.20 ns at the fast one after extraction, short of 1.0 ns, and its hold repair made up
        the rest: Sign-off of run base finds no hold
        miss at any macro input in func or mbist. The least hold slack there is +0.053 ns at the
-       fast corner (bank 0, A_DIN[15]) and +0.138 ns at the slow one.
+       fast corner (bank 0, A_DIN[15]) and +0.138 ns at the slow one. In the sign-off run of record
+       (commit 5cbf6e8) the advance is 0.58 ns slow and 0.21 ns fast, and every macro pin group
+       meets setup and hold in func and mbist at all three corners, the least hold being +0.073 ns
+       (port B BIST pins, fast); no exception reaches a functional macro pin.
    * - R7
      - medium
      - spi_miso launched on the falling edge keeps about 0.2 ns of the 40 ns output budget, and a
@@ -103,7 +106,8 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
        In run base the scan-out mux on data bits 3:0 leaves +0.51 ns of setup at the slow corner
        (w_out_data[0]) and the least hold is +0.074 ns at the fast corner (e_out_data[6]). Sign-off of run base reads +0.374 ns of setup at the slow corner
        (w_out_data[0]) and +0.070 ns of hold at the fast corner (e_out_data[6]), both met with thin
-       margins.
+       margins. The sign-off run of record reads +0.472 ns of setup (w_out_data[0]) and +0.064 ns
+       of hold (e_out_data[5]).
    * - R10
      - low
      - 24 pads of 80 um between 180 um corners, 140 um in from the edge, need exactly 2,560 um,

@@ -113,12 +113,34 @@ tree and routing exist. Cell area excludes filler cells.
      - router 0, deck 0 counted
      - 1,252,228
 
-Routed figures of s1, s1e and base are the flow's own extraction at the end of routing, not sign-off;
+   * - s2
+     - 9d6a6be
+     - routing, then three ECO versions
+     - -0.031 (routed); -0.041 after the fourth ECO
+     - -0.050 (routed)
+     - -0.036 (fast, routed); +0.053 after the fourth ECO
+     - 0
+     - router 0
+     - not recorded
+   * - record
+     - 5cbf6e8, make signoff
+     - GDS, sign-off run of record
+     - -0.134 (sign-off)
+     - -1.144 (sign-off)
+     - +0.051 (sign-off, shift at fast)
+     - 0
+     - router 0 before the ECO; sign-off 19,202 markers after it
+     - 1,265,121
+
+Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
+which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
+s1, s1e and base are the flow's own extraction at the end of routing, not sign-off;
 the sign-off figures of base are in the README and signoff/pending.
 
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
-the clean build*.
+the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
+of record at 5cbf6e8*.
 
 RTL freeze
 ==========

@@ -7,13 +7,16 @@ groups move together), generates new pointers, and sends two STS-12 streams alig
 pulse. The core runs at 140 MHz at the slow corner, with an SPI host port, March C- memory BIST and full
 scan, in a 69-pad ring on a 2,580 um die.
 
-![routed chip, run base](runs/route-base.png)
+![routed chip, run of record](runs/route-record.png)
 
 The design is **not signed off**. `make signoff` builds the chip from a clean checkout to a sealed and
-filled GDS and runs the sign-off command and the project's own checks. Its run of record (variant base)
-ended SIGNOFF FAIL with 23 checks passed and grid, routing, ir, slack, electrical and constrained
-failed; each miss stands in signoff/pending with its figure and is listed below. The project's own
-checks all passed on that database.
+filled GDS and runs the sign-off command and the project's own checks. Its run of record ran once,
+uninterrupted, on a clean clone of commit 5cbf6e8 (record *Sign-off run of record at 5cbf6e8* in
+runs/, figures in runs/signoff.csv). It ended SIGNOFF FAIL with 22 checks passed; failed: grid,
+routing, antenna, ir, drc, slack and rebuilt; open: electrical. Grid and ir failed only on pending
+rows that the run found stale. Every other miss came from the timing ECO of that commit, whose causes
+are fixed in the flow since, but not yet in a run of record. signoff/pending lists what is expected
+to miss at the current commit.
 
 ## RTL freeze
 
@@ -30,8 +33,10 @@ Placed utilization of that area in run base: 53.54% (scripts/check_floorplan.py)
 
 ## Targets and results
 
-Figures come from the sign-off run of `make signoff` on run base (record *Sign-off of the clean build* in runs/), unless the row says
-otherwise. Flow figures use OpenROAD's own extraction and are not sign-off. Run records are in runs/.
+Figures come from the run of record (5cbf6e8) unless the row says otherwise: the sign-off command's
+figures, and the project's own checks that `make signoff` ran after it. Flow figures are OpenROAD's
+extraction at the sign-off's parasitics (flow/extract.tcl), which agreed with the sign-off's to the
+picosecond on run base (runs/correlation-base.txt).
 
 | target (specification) | bound | measured | status |
 |---|---|---|---|
@@ -40,65 +45,72 @@ otherwise. Flow figures use OpenROAD's own extraction and are not sign-off. Run 
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
 | bench, gate simulation (synthesised and final netlists), equivalence, RTL match, structure, crossings | pass | pass | met |
-| coverage, lines and branches | 90% | 100%, 99.04% | met |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | passed | met |
-| size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | passed; 57,838 at the first synthesis | met, far above the estimate |
-| utilization of the area left by macros, halos and keep-out, placed | 53% | 53.54% | met (floorplan check) |
-| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.619 ns, 71 of 18,918 endpoints | open, pending |
-| hold in func and mbist, every corner | no violation | met | met |
-| shift (25 MHz), setup and hold | no violation | in the run of record, hold missed by 1.76 ns (slow) on 18 line-data paths into D; with the constraints of 3f3afd1 on the same database, -0.044 ns on 5 endpoints at the fast corner | open, pending |
-| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.374 ns setup slow, +0.070 ns hold fast | met, margins thin |
-| macro clock advance (review R6) | about 1.0 ns slow | 0.60 ns slow, 0.20 ns fast (flow) | short; macro input hold met at sign-off |
-| slew and load (electrical) | Liberty limits | 72 slew and 14 load misses at the slow corner | open, pending |
-| routing: opens, shorts, rules, antenna | clean | clean | met |
-| routing: no signal net above Metal5 | Metal5 | ports on the bond pads' TopMetal2 | pending (locked limit counts pad ports); own check passes |
-| supply grid | every supply pin on its net | 312 pins of 156 delay cells open | open, fixed in the flow after the run |
-| power and static IR drop by sign-off | at most 3% | power passed; IR could not run (the open supply pins) | open, pending |
-| BIST power against the workload's, IR drop at the higher (R12, own script) | at most 3% | 154.4 mW against 133.8 mW; 2.63% VDD, 1.20% VSS | met |
-| DRC (kit deck with extra rules, density) and LVS | clean | DRC 3 of 3 items (815 Pad.fR markers where the kit's bond pads meet their I/O cells not counted); LVS 25 of 25 | met |
+| coverage, lines and branches | 90% | 100%, 99.04% (99.24% with the bench of d1af8fa, helper run) | met |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; 29 of 30 and 20 of 20 with the bench of d1af8fa | met |
+| size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
+| outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
+| utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% (62.88% at the end) | met (floorplan check) |
+| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.134 ns, 14 of 18,936 endpoints | open, pending |
+| hold in func, mbist and shift, every corner | no violation | +0.051 ns worst (shift, fast) | met |
+| shift (25 MHz) setup | no violation | +15.79 ns | met |
+| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.472 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]); run base had +0.374 and +0.070 | met; hold margin 6 ps below run base's |
+| macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.879 ns setup (port A data out, slow), +0.073 ns hold (port B BIST pins, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
+| flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each (runs/correlation-record.txt) | met |
+| macro clock advance (review R6) | about 1.0 ns slow | 0.58 ns slow, 0.21 ns fast (flow) | short; macro input hold met at sign-off |
+| slew and load (electrical) | Liberty limits | 14 slew and 6 load pins over at slow, 1 slew pin at typ | open, pending |
+| routing rules, opens, shorts | clean | no open or short; 19,202 rule markers (minimum area, the ECO's lost patches) | failed in the run of record; fixed in the flow since |
+| antenna | clean | 19 nets over | failed in the run of record; fixed in the flow since |
+| routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
+| supply grid | every supply pin on its net | pass | met |
+| power and static IR drop by sign-off, fed at the core supply pads | at most 3% | 171.1 mW; 1.178% VDD, 0.923% VSS | met |
+| BIST power against the workload's, IR drop at the higher (R12, own script) | at most 3% | see the power-bist step | own check |
+| DRC (kit deck with extra rules, density) and LVS | clean | DRC: minimum-area markers on Metal2 to Metal4 from the ECO, 6 width and space; LVS 25 of 25 | DRC failed in the run of record |
 | scan: eight chains within 10%, lockups, shift simulation | balanced, every chain flushed | 1,118 to 1,122 registers, 10 lockups, all chains flushed | met (own scripts) |
+| macro functional ports under test (review S4) | every stuck-at fault at the pins | 1,770 of 2,568 detected, 798 redundant behind tie-offs, none missed (run base) | met (own script, not in the run of record) |
 | four-state reset simulation | no unknown control output | pass | met (own script) |
 
 ## What is closed and what is open
 
 Closed: the specification and interface document (doc/), the reference model (model/), the RTL (rtl/,
-frozen), the self-checking bench (tb/), coverage and mutants in CI, the constraints of the three modes,
-and the flow from synthesis to a sealed and filled GDS (`make gds`), with scan chains stitched after
-placement, the project's own clock-tree hooks, antenna repair, filler cells, metal, Activ and poly
-fill and the kit's seal ring. The project's own checks run on the final database: floorplan and
-routing layers, scan chains, scan shift, four-state reset, and BIST power with the IR drop.
+frozen), the self-checking bench (tb/) with two unit benches, coverage and mutants in CI, the
+constraints of the three modes, and the flow from synthesis through a timing ECO to a sealed and filled
+GDS, with scan chains stitched after placement. The flow times at the sign-off's parasitics. The
+project's own checks run on the final database: floorplan and routing layers, scan chains, scan shift,
+the RAM-sequential macro test, four-state reset, BIST power with the IR drop, the correlation of the
+flow's timing with the sign-off's, and the macro pin report. The test, package and power hand-off
+notes are doc/test.rst, doc/package.rst and doc/power.rst, and `make handoff` builds the views.
 
 Open, each in signoff/pending with its figure:
 
-- paths between clocks through the lockup latches left unbounded in the run of record (constrained);
-  bounded since 3f3afd1, which a timing-only sign-off run on the same database passes.
-- core_clk setup at the slow corner, -0.619 ns on 71 endpoints (egress sequencer buffer, bank address
-  registers). flow/eco.tcl repairs and reroutes the routed database as a scripted stage and completed
-  on run s1 (44.6 minutes at four threads, no routing violation), but gained only 0.02 ns there with
-  sizing alone, so it is not yet part of `make signoff`.
-- slew and load misses on long nets around the banks, which the flow repaired to its own estimates.
-- the supply pins of the scan-input and egress delay cells, which global_connect left open because the
-  cells were already marked dont_touch; fixed in the flow after the run (commit 2e8cab5), not yet
-  rebuilt. The sign-off IR check needs them.
-- the locked top_layer limit of Metal5 counts the chip's ports, which are the kit's bond pads on
-  TopMetal2; scripts/check_floorplan.py on the final database stands in (no signal wiring above
-  Metal5).
-- hold in shift at the fast corner, -0.044 ns on the D inputs of five synchronizer first stages,
-  which no register captures while it shifts.
-- the macro clock advance reaches 0.60 ns of the 1.0 ns planned; macro input hold is met anyway.
+- core_clk setup at the slow corner: -0.134 ns on 14 endpoints in the run of record, caused by the
+  ECO's buffering on nets that it saw without parasitics. With the revised ECO, run s2 (the same
+  layout up to routing, built in the working tree) reads -0.041 ns on one endpoint by the sign-off,
+  bank 3's pending_write to b_addr_q[3].
+- slew and load: 14 slew and 6 load pins over at the slow corner in the run of record, most on the
+  ECO's own buffers; 3 slew and 5 load pins on run s2 with the revised ECO.
+- routing, DRC and antenna: the run of record's ECO lost the router's minimum-area patches by writing
+  its database after an extraction, and rerouted without antenna repair. Both are fixed in the flow
+  since (9fbb237): on run s2 the sign-off's routing and antenna checks pass. DRC was not run on it.
+- the macro clock advance reaches 0.58 ns of the 1.0 ns planned; macro input hold is met anyway. The
+  branch is tapped at the placement estimate's depth, and the register tree comes out 0.58 ns faster
+  after extraction while the branch changes by 0.14 ns.
+- the ECO clears every wire and routes the chip again (32 minutes at eight threads): clearing only the
+  changed nets left the router at 755,806 violations, because a fresh session's global route guides
+  every net.
 
 Known gaps in verification, each still to be answered by a better test:
 
-- Surviving mutants of the CI draw: the scan-out multiplexer select, the active map's slot field left
-  without reset, the east line reset synchronizer stuck released, the counter clear-on-read collision,
-  the egress discard of lane 0 slots 7 and 11, and counter 77.
-- The bench cannot time a counter increment against its clear-on-read, or a latch set against its W1C
-  clear, to the cycle, so those two outcomes of the interface document are not tested at the pins.
-- The bench's runs take 44 s in sign-off, over the 40 s it advises.
+- Surviving mutant of the CI draw: the active map's slot field left without reset, which by reading of
+  the code changes no output (the field is used only while its slot is disabled); not proven. A draw
+  with another seed leaves 9 of 30 uncaught.
 - The scan shift simulation is two-state (Verilator); the four-state reset check covers the idle chip
   after reset, not the outputs after configuration.
+- The RAM-sequential test injects stuck-at faults at the macro pins only, with no delay faults, and its
+  shared fault runs were checked against single-fault runs on 424 of the 2,568 faults.
 - BIST and workload power come from zero-delay activity, so glitch power is left out.
 - The clock_gate wrapper is unused: the design has no clock gates.
+- The hold repair at the clock tree adds about 4,100 buffers at its margin of 0.2 ns, most on scan
+  paths with 0.09 to 0.2 ns of slack; the margin has not yet been set from a measured residue.
 
 ## Using the repository
 
@@ -108,12 +120,37 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, pytest suites, bench, coverage and mutants, flow to placement with scan stitched, floorplan and scan checks, early sign-off |
-| `make signoff` | the whole chip from a clean checkout to GDS, `signoff run`, and the project's own checks (about four hours) |
-| `make synth`, `make place`, `make cts`, `make route`, `make final`, `make gds` | the flow stages, results under build/flow |
-| `make eco` | the timing ECO on the routed database (not yet part of `make signoff`) |
-| `make check-floorplan`, `make check-scan`, `make scan-shift` | floorplan and layer check, scan chain check, scan shift simulation |
-| `make reset-xcheck`, `make power-bist` | four-state reset simulation; BIST power against the workload's with the IR drop |
+| `make ci` | the test command: lock, pytest suites, unit benches, bench, coverage and mutants, flow to placement with scan stitched, floorplan and scan checks, early sign-off (about 20 minutes) |
+| `make signoff` | the whole chip from a clean checkout to GDS, `signoff run`, and the project's own checks (about four hours; `SIGNOFF_RECORD=1` records runs/signoff.csv) |
+| `make synth`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, results under build/flow |
+| `make correlate`, `make macro-pins` | the flow's timing beside the sign-off's; worst slack of each SRAM pin group and the exception check (after a sign-off run, `SIGNOFF_TIMING=build/signoff`) |
+| `make check-floorplan`, `make check-scan`, `make scan-shift`, `make ram-test` | floorplan and layer check, scan chain check, scan shift simulation, RAM-sequential macro test with stuck-at faults |
+| `make reset-xcheck`, `make power-bist`, `make unit-benches` | four-state reset simulation; BIST power against the workload's with the IR drop; the two unit benches |
+| `make handoff`, `make handoff-tables` | the hand-off views in build/handoff; the committed chain order, pad list and lead assignment |
 | `signoff run signoff/kingfisher.toml --only design,bench` | the bench, as sign-off runs it |
+
+The pytest suites for the scan check and the RAM-sequential test run their netlist and database cases
+only when KINGFISHER_SCAN_DB or KINGFISHER_RAM_TEST_NETLIST names a layout; CI gives the first from
+its placement, and the second is run by `make ram-test` in `make signoff`.
+
+## Hand-off views
+
+`make handoff` builds the views of the final database ($(RESULTS)/6_final.odb) into build/handoff/. It
+needs the sign-off report of that database (build/signoff/kingfisher/report.json, or SIGNOFF_REPORT=...)
+and stops without it. `make handoff-tables` writes only the three tables, which are committed in
+handoff/ and held equal to the built ones by the sign-off's rebuilt check.
+
+| view | path | command |
+|---|---|---|
+| GDS with seal ring and fill | build/handoff/kingfisher.gds | make handoff (copy of the output of make gds) |
+| netlist, without and with supply pins | build/handoff/kingfisher.v, kingfisher_pwr.v | make handoff (flow/handoff.tcl) |
+| SPEF, slow, typical and fast | build/handoff/spef/ | make handoff (flow/extract.tcl) |
+| SDC of func, mbist and shift | build/handoff/sdc/ | make handoff (copies of constraints/) |
+| DEF | build/handoff/kingfisher.def | make handoff |
+| sign-off report | build/handoff/signoff_report.json | make handoff |
+| scan chain order | handoff/scan_chains.tsv | make handoff-tables (scripts/chain_order.py) |
+| pad list, lead assignment | handoff/pads.tsv, handoff/leads.tsv | make handoff-tables (scripts/pad_list.py) |
+| checksums | build/handoff/SHA256SUMS | make handoff |
+| IR drop map of the BIST run | runs/ir-bist-base.png | make ir-map IR_MAP_DATA=build/power |
 
 build/ is not committed. Every result is rebuilt from the committed files.
