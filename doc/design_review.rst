@@ -136,7 +136,9 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
        workload's 133.8 mW (1.154 times), and the static drop at the BIST run's power is 2.63% on
        VDD and 1.20% on VSS against 3%, from zero-delay gate-level activity and OpenROAD's
        extraction. Sign-off's own drop check could not run on run base, because the supply pins of
-       156 delay cells were on no net.
+       156 delay cells were on no net. On the sign-off run of record the BIST run's core power is
+       154.6 mW against 134.0 mW, the drop at it 2.217% on VDD and 1.875% on VSS, and the
+       sign-off's own check, fed at the core supply pads, reads 1.178% and 0.923% at its workload.
    * - S1
      - high
      - After a frame restart or a recentre, the three slots of an STS-3c group can read different
@@ -170,4 +172,5 @@ S1 to S4. Bench runs are named by their ``+test=`` plusarg.
        port, because March C- reads only zeros there and cannot see a data-out bit stuck at 0.
      - test=bist for the hold of the enables. ``make ram-test`` on the final netlist of run base
        gives every expected bit of 32 loads and detects 1,770 of 2,568 stuck-at faults at the
-       functional macro pins; the other 798 lie on pins whose tie-offs make them redundant.
+       functional macro pins; the other 798 lie on pins whose tie-offs make them redundant. The
+       final netlist of the sign-off run of record gives the same figures.

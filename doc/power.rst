@@ -118,6 +118,10 @@ pair. The worst drops are read from the node voltages, and the tool's own summar
 Limits of these figures
 =======================
 
+* On the sign-off run of record (commit 5cbf6e8) the sign-off's own IR check ran, fed over the four
+  pin shapes of each rail at the core supply pads, and read 1.178% on VDD and 0.923% on VSS at its
+  workload; ``make power-bist`` on that database read 154.6 mW for the BIST run against 134.0 mW, and
+  a drop of 2.217% on VDD and 1.875% on VSS. The figures below and the map are from run base.
 * The sign-off's own IR check could not run on run base. The supply pins of the 156 scan-input and
   egress delay cells were on no net, so it could not count their current, and it stands open in the
   sign-off. The same open pins leave those cells' current out of the drop above.

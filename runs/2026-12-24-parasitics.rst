@@ -144,7 +144,8 @@ antenna, placement, macros, clocks, constrained, sdc and exceptions passed, and 
 mode at every corner. Setup missed by 0.041 ns at one endpoint (bank 3's pending_write to
 b_addr_q[3]), and electrical kept 3 slew pins (2.677 ns against 2.507 on u_core/_23_/A) and 5 load
 pins (351 fF against 300 on place28685/X) at the slow corner. DRC, LVS and the rest were not run on
-it. The grid and slack checks also failed on their stale pending rows, which are now removed.
+it. The grid and slack checks also failed on their stale pending rows, which are now removed. The
+layout after the fourth ECO is in route-s2.png.
 
 Clock tree
 ==========

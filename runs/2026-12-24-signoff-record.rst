@@ -76,6 +76,19 @@ Passed: lock, design, size, structure, bench, crossings, equivalence, placement,
 corners, constrained, clocks, sdc, exceptions, power (171.1 mW at the typical corner), macros,
 gatesim, RTL match, LVS (25 of 25), mutants and goals (die 6,656,400 um2, core 2,930,156 um2).
 
+Own checks
+==========
+
+After the sign-off, ``make signoff`` ran the project's own checks, and all nine passed: floorplan
+(53.64% placed), routed layers (no signal wire above Metal5), scan chains, scan shift, correlation (the
+20 worst setup endpoints of the flow and the sign-off agree to the picosecond, correlation-record.txt),
+macro pins (every group met in func and mbist at all three corners, and the 2,568 functional pin
+checks are equal with and without the path exceptions, macro-pins-record.txt), four-state reset,
+BIST power (154.6 mW against the workload's 134.0 mW, drop 2.217% on VDD and 1.875% on VSS) and the
+hand-off views. ``make ram-test``, which that commit did not yet chain, was run on the same final
+netlist afterwards: 12,303 of 12,303 expected bits, 1,770 of 2,568 stuck-at faults detected, the
+other 798 redundant behind tie-offs.
+
 Fixed after the run
 ===================
 

@@ -12,8 +12,9 @@ scan, in a 69-pad ring on a 2,580 um die.
 The design is **not signed off**. `make signoff` builds the chip from a clean checkout to a sealed and
 filled GDS and runs the sign-off command and the project's own checks. Its run of record ran once,
 uninterrupted, on a clean clone of commit 5cbf6e8 (record *Sign-off run of record at 5cbf6e8* in
-runs/, figures in runs/signoff.csv). It ended SIGNOFF FAIL with 22 checks passed; failed: grid,
-routing, antenna, ir, drc, slack and rebuilt; open: electrical. Grid and ir failed only on pending
+runs/, figures in runs/signoff.csv), in 222 minutes. The sign-off ended SIGNOFF FAIL with 22 checks
+passed; failed: grid, routing, antenna, ir, drc, slack and rebuilt; open: electrical. The nine own
+checks that followed all passed. Grid and ir failed only on pending
 rows that the run found stale. Every other miss came from the timing ECO of that commit, whose causes
 are fixed in the flow since, but not yet in a run of record. signoff/pending lists what is expected
 to miss at the current commit.
@@ -63,10 +64,10 @@ picosecond on run base (runs/correlation-base.txt).
 | routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
 | supply grid | every supply pin on its net | pass | met |
 | power and static IR drop by sign-off, fed at the core supply pads | at most 3% | 171.1 mW; 1.178% VDD, 0.923% VSS | met |
-| BIST power against the workload's, IR drop at the higher (R12, own script) | at most 3% | see the power-bist step | own check |
+| BIST power against the workload's, IR drop at the higher (R12, own script) | at most 3% | 154.6 mW against 134.0 mW (core, typical corner); 2.217% VDD, 1.875% VSS | met |
 | DRC (kit deck with extra rules, density) and LVS | clean | DRC: minimum-area markers on Metal2 to Metal4 from the ECO, 6 width and space; LVS 25 of 25 | DRC failed in the run of record |
 | scan: eight chains within 10%, lockups, shift simulation | balanced, every chain flushed | 1,118 to 1,122 registers, 10 lockups, all chains flushed | met (own scripts) |
-| macro functional ports under test (review S4) | every stuck-at fault at the pins | 1,770 of 2,568 detected, 798 redundant behind tie-offs, none missed (run base) | met (own script, not in the run of record) |
+| macro functional ports under test (review S4) | every stuck-at fault at the pins | 1,770 of 2,568 detected, 798 redundant behind tie-offs, none missed; 12,303 of 12,303 expected bits | met (own script, `make ram-test` run on the run of record's final netlist after it; commit 5cbf6e8 did not yet run it in `make signoff`) |
 | four-state reset simulation | no unknown control output | pass | met (own script) |
 
 ## What is closed and what is open
