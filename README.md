@@ -46,7 +46,7 @@ picosecond on run base (runs/correlation-base.txt).
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
 | bench, gate simulation (synthesised and final netlists), equivalence, RTL match, structure, crossings | pass | pass | met |
-| coverage, lines and branches | 90% | 100%, 99.04% (99.24% with the bench of d1af8fa, helper run) | met |
+| coverage, lines and branches | 90% | 100%, 99.04% (99.24% with the bench of d1af8fa, in a sign-off run of design, bench, coverage and mutants) | met |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; 29 of 30 and 20 of 20 with the bench of d1af8fa | met |
 | size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
