@@ -77,12 +77,21 @@ if { $mode in {shift hold} } {
   estimate_parasitics -global_routing
   summary "at global-route estimates"
 
-  # slew and load, with test_mode free, since nets that it holds constant here switch in test
-  unset_case_analysis [get_ports test_mode]
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  set_case_analysis 0 [get_ports test_mode]
-
+  # slew and load, with test_mode free, since nets that it holds constant here switch in test. After the
+  # reroute, extraction read up to 1.34 times the slew that these estimates gave on long nets (run s2:
+  # u_core/_02_, a nand3_1 over 405 um, 2.677 ns against a limit of 2.507 that 20% of margin had passed),
+  # so the margins are wider here than in the flow, and nets longer than ECO_MAX_WIRE_LENGTH are split.
+  proc eco_repair_design {} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+      -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+    set_case_analysis 0 [get_ports test_mode]
+  }
+  eco_repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE)
+  # setup moves, unbuffering above all, can bring back slew and load misses
+  eco_repair_design
+  summary "after repair at global-route estimates"
 }
 
 # only new and resized cells move in legalization
