@@ -81,16 +81,34 @@ if { $mode in {shift hold} } {
   # reroute, extraction read up to 1.34 times the slew that these estimates gave on long nets (run s2:
   # u_core/_02_, a nand3_1 over 405 um, 2.677 ns against a limit of 2.507 that 20% of margin had passed),
   # so the margins are wider here than in the flow, and nets longer than ECO_MAX_WIRE_LENGTH are split.
-  proc eco_repair_design {} {
+  # repair_design stops (RSZ-3006) on a long net that it cannot buffer because a load is dont_touch, such
+  # as the scan-in delay cells, so those nets are held dont_touch while it runs
+  proc eco_repair_design { block } {
+    set held {}
+    foreach inst [$block getInsts] {
+      if { ![$inst isDoNotTouch] } {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && [$net getSigType] == "SIGNAL" && ![$net isDoNotTouch] } {
+          $net setDoNotTouch 1
+          lappend held $net
+        }
+      }
+    }
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
       -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
     set_case_analysis 0 [get_ports test_mode]
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
   }
-  eco_repair_design
+  eco_repair_design $block
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE)
   # setup moves, unbuffering above all, can bring back slew and load misses
-  eco_repair_design
+  eco_repair_design $block
   summary "after repair at global-route estimates"
 }
 
