@@ -83,7 +83,6 @@ export ECO_SETUP_MARGIN = 0.15
 # slew and load after the reroute read up to 1.34 times the estimates on long nets (run s2)
 export ECO_SLEW_MARGIN = 40
 export ECO_CAP_MARGIN = 40
-export ECO_MAX_WIRE_LENGTH = 400
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
 

@@ -80,7 +80,9 @@ if { $mode in {shift hold} } {
   # slew and load, with test_mode free, since nets that it holds constant here switch in test. After the
   # reroute, extraction read up to 1.34 times the slew that these estimates gave on long nets (run s2:
   # u_core/_02_, a nand3_1 over 405 um, 2.677 ns against a limit of 2.507 that 20% of margin had passed),
-  # so the margins are wider here than in the flow, and nets longer than ECO_MAX_WIRE_LENGTH are split.
+  # so the margins are wider here than in the flow. A wire-length cap of 400 um (run s3) buffered 1,502
+  # nets with 2,748 buffers, below the buffers' best repeater distance of 1,388 um, and global routing
+  # then overflowed, so there is none.
   # repair_design stops (RSZ-3006) on a long net that it cannot buffer because a load is dont_touch, such
   # as the scan-in delay cells, so those nets are held dont_touch while it runs
   proc eco_repair_design { block } {
@@ -98,8 +100,7 @@ if { $mode in {shift hold} } {
       }
     }
     unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
-      -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
     set_case_analysis 0 [get_ports test_mode]
     foreach net $held {
       $net setDoNotTouch 0
