@@ -187,7 +187,15 @@ foreach net [$block getNets] {
   }
 }
 say "eco $mode: wires of $cleared nets cleared"
-global_route -end_incremental
+# With every wire cleared, the chip is routed globally afresh, as in the flow's own stage, with its
+# congestion iterations: the incremental route alone stopped on congestion (GRT-0116) in run s3, where
+# 206 cells had changed, while the flow's own global route of the layout before the ECO had no overflow.
+global_route -end_incremental -allow_congestion
+set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+if { [info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) != "" } {
+  set grt_args $::env(GLOBAL_ROUTE_ARGS)
+}
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt {*}$grt_args
 
 # antenna repair as the flow's own routing stages do it, on the global route and again after detailed
 # routing; without it the rerouted chip had 19 nets over the antenna ratio at sign-off
