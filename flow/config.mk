@@ -76,13 +76,8 @@ export CONSTRAINTS_SDC = $(FLOW_DIR)/flow.sdc
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_check.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# timing ECO on the routed database. Its setup repair works on global-route estimates, and the reroute
-# after it moved a path by up to 0.096 ns (run s2: +0.055 ns at the estimates, -0.041 ns extracted), so
-# its margin is 0.15 ns; hold is repaired on the extraction itself
-export ECO_SETUP_MARGIN = 0.15
-# slew and load after the reroute read up to 1.34 times the estimates on long nets (run s2)
-export ECO_SLEW_MARGIN = 40
-export ECO_CAP_MARGIN = 40
+# timing ECO on the routed database, margins over the sign-off's parasitics
+export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
 

@@ -77,40 +77,12 @@ if { $mode in {shift hold} } {
   estimate_parasitics -global_routing
   summary "at global-route estimates"
 
-  # slew and load, with test_mode free, since nets that it holds constant here switch in test. After the
-  # reroute, extraction read up to 1.34 times the slew that these estimates gave on long nets (run s2:
-  # u_core/_02_, a nand3_1 over 405 um, 2.677 ns against a limit of 2.507 that 20% of margin had passed),
-  # so the margins are wider here than in the flow. A wire-length cap of 400 um (run s3) buffered 1,502
-  # nets with 2,748 buffers, below the buffers' best repeater distance of 1,388 um, and global routing
-  # then overflowed, so there is none.
-  # repair_design stops (RSZ-3006) on a long net that it cannot buffer because a load is dont_touch, such
-  # as the scan-in delay cells, so those nets are held dont_touch while it runs
-  proc eco_repair_design { block } {
-    set held {}
-    foreach inst [$block getInsts] {
-      if { ![$inst isDoNotTouch] } {
-        continue
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if { $net != "NULL" && [$net getSigType] == "SIGNAL" && ![$net isDoNotTouch] } {
-          $net setDoNotTouch 1
-          lappend held $net
-        }
-      }
-    }
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-    set_case_analysis 0 [get_ports test_mode]
-    foreach net $held {
-      $net setDoNotTouch 0
-    }
-  }
-  eco_repair_design $block
+  # slew and load, with test_mode free, since nets that it holds constant here switch in test
+  unset_case_analysis [get_ports test_mode]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports test_mode]
+
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence $::env(ECO_SETUP_SEQUENCE)
-  # setup moves, unbuffering above all, can bring back slew and load misses
-  eco_repair_design $block
-  summary "after repair at global-route estimates"
 }
 
 # only new and resized cells move in legalization
@@ -187,15 +159,7 @@ foreach net [$block getNets] {
   }
 }
 say "eco $mode: wires of $cleared nets cleared"
-# With every wire cleared, the chip is routed globally afresh, as in the flow's own stage, with its
-# congestion iterations: the incremental route alone stopped on congestion (GRT-0116) in run s3, where
-# 206 cells had changed, while the flow's own global route of the layout before the ECO had no overflow.
-global_route -end_incremental -allow_congestion
-set grt_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
-if { [info exists ::env(GLOBAL_ROUTE_ARGS)] && $::env(GLOBAL_ROUTE_ARGS) != "" } {
-  set grt_args $::env(GLOBAL_ROUTE_ARGS)
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt {*}$grt_args
+global_route -end_incremental
 
 # antenna repair as the flow's own routing stages do it, on the global route and again after detailed
 # routing; without it the rerouted chip had 19 nets over the antenna ratio at sign-off
