@@ -1,0 +1,101 @@
+=====================================================
+ECO attempts on the routed database of run s2
+=====================================================
+
+Runs s3, x1 and s4 start from the same database as run s2: its routed and filled layout after the shift
+and functional hold sessions of the ECO (5_4_eco_hold.odb, commit 9d6a6be's flow up to routing, which
+the clean runs of 5cbf6e8 and 1ce06c5 reproduce: same wire length, 5,061,865 um, same via count, and
+the same timing before the ECO). Each run replaces only the functional session of the ECO (flow/eco.tcl,
+ECO_MODE=func) and is judged by ``signoff run --only parasitics,corners,slack,electrical`` on its own
+final database. Six threads each, beside other runs.
+
+Run s2, the ECO of 9fbb237, for reference: design repair at 20% slew and load margin and setup repair
+at 0.05 ns, both on global-route estimates, incremental global route of the changed nets, then every
+wire cleared and the chip routed again in detail. Sign-off: setup -0.041 ns on 1 endpoint (bank 3
+pending_write to b_addr_q[3]), hold met, 3 slew pins (2.677 ns against 2.507 on u_core/_23_/A) and
+5 load pins (351 fF against 300 on u_core/place28685/X) over at the slow corner.
+
+Run s3: wider margins and a full global route
+=============================================
+
+What changed, each from a measured cause on run s2:
+
+- slew and load margins of 40% in the ECO's design repair, since the reroute read up to 1.34 times
+  the estimated slew on a 405 um net (u_core/_02_);
+- a second design repair after the setup repair, since unbuffering can bring back slew misses;
+- setup margin 0.15 ns, since the reroute moved a path by 0.096 ns (+0.055 ns at the estimates,
+  -0.041 ns extracted);
+- nets at dont_touch delay cells held dont_touch during design repair.
+
+First tries, stopped early:
+
+- with a wire-length cap of 400 um as well, design repair stopped on RSZ-3006 (a scan-in delay cell,
+  dont_touch, as the load of a long input net). With those nets held dont_touch, it buffered 1,502
+  long nets with 2,748 buffers (+2.8% area), below the repeater distance of 1,388 um that OpenROAD
+  reports for the library (RSZ-0065); setup repair then stopped at -0.068 ns at the estimates, and the
+  incremental global route stopped on congestion (GRT-0116). The cap was dropped.
+- without the cap: 165 buffers from design repair, setup repair stopped at -0.092 ns at the estimates
+  (RSZ-0062; it had started from -0.187 ns there, which extraction reads as -0.029 ns), and the
+  incremental global route again stopped on congestion (GRT-0116) with 206 cells changed.
+
+The run then closed the incremental route with congestion allowed and routed the cleared chip
+globally afresh with 30 congestion iterations (five extra iterations removed the overflow). After
+detailed routing the flow's extraction read setup -0.461 ns on 4 endpoints and hold at fast -0.105 ns
+on 15. Sign-off on its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - s3
+     - s2
+   * - setup, func, slow
+     - -0.461 ns, 4 of 18,936 endpoints (egress 1 generator ais_frame[3] to the host's read_select[1])
+     - -0.041 ns, 1 endpoint
+   * - hold, func, fast
+     - -0.105 ns, 15 endpoints (bank 4 bist_addr_q[6] to B_BIST_ADDR[6]); -0.085 ns on 5 at typ
+     - met
+   * - slew and load, every corner
+     - none over (both pending rows stale)
+     - 3 slew and 5 load pins over at slow, 1 load pin at typ
+
+The wider margins cleared every slew and load miss. The fresh global route undid the rest: it gave
+every net, clock nets included, a new route that no repair had seen, so paths that the repair had
+left with margin came out up to 0.5 ns slower, and the macro pins lost their hold margin.
+
+Run x1: routing only the changed nets
+=====================================
+
+The same repair as s3 (without the cap), then only the 716 changed nets lost their wires, and after the
+incremental global route the guides of the 77,022 other signal and clock nets were removed, so that
+the detailed router would route only the changed nets around the wires in place. The detailed router
+stopped in its first iteration with DRT-1010 (unsupported non-orthogonal wire) on seven nets whose
+wires had been kept, for example net401 on Metal2 from (940.8, 860.58) to (943.2, 907.33). An odb
+decoding of five of those nets in the input database found no such segment, so the cause lies in how
+the router reads kept wires in this session; it was not found.
+
+Run s4: wide margins with the incremental route
+===============================================
+
+Design repair at 40% margins before and after setup repair at 0.05 ns, then the incremental global
+route as in s2, closed with congestion allowed. With the margin of 0.05 ns, setup repair reached
++0.052 ns at the estimates with no endpoint below it, where 0.15 ns had stopped at -0.092 ns (s3); so
+the larger setup margin, not the design repair, stopped s3's setup repair. 199 cells changed (one
+moved 190.9 um in legalization). The incremental route ended with congestion (GRT-0115), and the
+detailed router refused its guides (DRT-0352, input route guides are congested) before its first
+iteration.
+
+What the three runs show
+========================
+
+- Slew and load misses go with 40% margins in the ECO's design repair (s3: none left at any corner).
+- The setup margin of the ECO's repair stays at 0.05 ns; at 0.15 ns the repair stops short (s3).
+- The changed cells are the obstacle, not the repair: about 200 changed cells congest the incremental
+  global route (s3, s4), a fresh global route of the whole chip reshuffles every path and costs 0.4 ns
+  of setup and the macro pins' hold margin (s3), and routing only the changed nets around the kept
+  wires stops on DRT-1010 (x1).
+- So the slew and load repair at 40% belongs before detailed routing, in the flow's global-route
+  stage, where the congestion iterations of the full route still apply; that leaves the ECO the
+  handful of cells that s2 changed. This has not been run yet.
+
+The commit that runs ``make signoff`` keeps the ECO of 9fbb237 (s2's), whose result is known.
