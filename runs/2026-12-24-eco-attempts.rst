@@ -94,8 +94,38 @@ What the three runs show
   global route (s3, s4), a fresh global route of the whole chip reshuffles every path and costs 0.4 ns
   of setup and the macro pins' hold margin (s3), and routing only the changed nets around the kept
   wires stops on DRT-1010 (x1).
-- So the slew and load repair at 40% belongs before detailed routing, in the flow's global-route
-  stage, where the congestion iterations of the full route still apply; that leaves the ECO the
-  handful of cells that s2 changed. This has not been run yet.
+- So the slew and load repair at 40% was moved before detailed routing, into the flow's global-route
+  stage, where the congestion iterations of the full route still apply (run s5, below).
+
+Run s5: 40% margins from global route on
+========================================
+
+From run s2's clock-tree database, global route, detailed route and the three ECO sessions of
+9fbb237 ran with SLEW_MARGIN and CAP_MARGIN at 40 (command line, not committed). The global-route
+stage's design repair inserted 228 buffers in 246 nets; global route had no overflow, and setup read
+-0.230 ns there (s2: -0.187 ns). After detailed routing the flow's extraction read setup -0.406 ns on
+3 endpoints; the functional ECO changed 63 cells and ended at -0.093 ns on 4. Sign-off on its final
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - s5
+     - s2
+   * - setup, func, slow
+     - -0.093 ns, 4 of 18,936 endpoints (bank 2 rsp_data[8] to bist_fail)
+     - -0.041 ns, 1 endpoint
+   * - hold, func, fast
+     - -0.009 ns, 1 endpoint (bank 0 a_lane_q[3] to A_BM[25])
+     - met
+   * - slew and load, every corner
+     - none over (both pending rows stale)
+     - 3 slew and 5 load pins over at slow, 1 load pin at typ
+
+The margins clear the electrical misses at either stage. Setup and hold then come out worse than s2,
+by a full detailed route's reshuffle of the paths near the limit, which no repair before it sees. A
+miss of 0.04 to 0.09 ns after each full reroute is what limits this class: closing it needs an ECO that
+keeps the routed wires of the nets that it does not change.
 
 The commit that runs ``make signoff`` keeps the ECO of 9fbb237 (s2's), whose result is known.
