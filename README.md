@@ -11,13 +11,17 @@ scan, in a 69-pad ring on a 2,580 um die.
 
 The design is **not signed off**. `make signoff` builds the chip from a clean checkout to a sealed and
 filled GDS and runs the sign-off command and the project's own checks. Its run of record ran once,
-uninterrupted, on a clean clone of commit 5cbf6e8 (record *Sign-off run of record at 5cbf6e8* in
-runs/, figures in runs/signoff.csv), in 222 minutes. The sign-off ended SIGNOFF FAIL with 22 checks
-passed; failed: grid, routing, antenna, ir, drc, slack and rebuilt; open: electrical. The nine own
-checks that followed all passed. Grid and ir failed only on pending
-rows that the run found stale. Every other miss came from the timing ECO of that commit, whose causes
-are fixed in the flow since, but not yet in a run of record. signoff/pending lists what is expected
-to miss at the current commit.
+uninterrupted, on a clean clone of commit 1ce06c5 (figures in runs/signoff.csv; tree report
+runs/tree-record.txt, correlation runs/correlation-record.txt, macro pins runs/macro-pins-record.txt).
+The sign-off ended SIGNOFF OPEN with 28 checks passed, DRC, LVS, routing, antenna, grid, IR and
+rebuilt included; open, on signoff/pending: slack (setup -0.041 ns on one endpoint at the slow corner,
+bank 3 pending_write to b_addr_q[3]) and electrical (3 slew pins, worst 2.677 ns against 2.507 on
+u_core/_23_/A; 5 load pins at slow, worst 351 fF against 300, 1 at typ). All 11 own checks that
+followed passed. Hold is met in every mode at every corner (worst +0.049 ns, shift at fast). The
+attempts at the open classes since are in the record *ECO attempts on the routed database of run s2*:
+40% slew and load margins clear the electrical misses, but each full reroute costs 0.04 to 0.46 ns of
+setup, so closure needs an ECO that keeps the wires of unchanged nets. The table below still gives
+the figures of the earlier run of record at 5cbf6e8 where a row says so.
 
 ## RTL freeze
 
