@@ -20,8 +20,7 @@ u_core/_23_/A; 5 load pins at slow, worst 351 fF against 300, 1 at typ). All 11 
 followed passed. Hold is met in every mode at every corner (worst +0.049 ns, shift at fast). The
 attempts at the open classes since are in the record *ECO attempts on the routed database of run s2*:
 40% slew and load margins clear the electrical misses, but each full reroute costs 0.04 to 0.46 ns of
-setup, so closure needs an ECO that keeps the wires of unchanged nets. The table below still gives
-the figures of the earlier run of record at 5cbf6e8 where a row says so.
+setup, so closure needs an ECO that keeps the wires of unchanged nets.
 
 ## RTL freeze
 
@@ -38,10 +37,10 @@ Placed utilization of that area in run base: 53.54% (scripts/check_floorplan.py)
 
 ## Targets and results
 
-Figures come from the run of record (5cbf6e8) unless the row says otherwise: the sign-off command's
+Figures come from the run of record (1ce06c5) unless the row says otherwise: the sign-off command's
 figures, and the project's own checks that `make signoff` ran after it. Flow figures are OpenROAD's
 extraction at the sign-off's parasitics (flow/extract.tcl), which agreed with the sign-off's to the
-picosecond on run base (runs/correlation-base.txt).
+picosecond on run base and on the run of record (runs/correlation-base.txt, runs/correlation-record.txt).
 
 | target (specification) | bound | measured | status |
 |---|---|---|---|
@@ -50,28 +49,28 @@ picosecond on run base (runs/correlation-base.txt).
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
 | bench, gate simulation (synthesised and final netlists), equivalence, RTL match, structure, crossings | pass | pass | met |
-| coverage, lines and branches | 90% | 100%, 99.04% (99.24% with the bench of d1af8fa, in a sign-off run of design, bench, coverage and mutants) | met |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | 26 of 30, 17 of 20; 29 of 30 and 20 of 20 with the bench of d1af8fa | met |
+| coverage, lines and branches | 90% | 100%, 99.24% | met |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
 | size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
-| utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% (62.88% at the end) | met (floorplan check) |
-| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.134 ns, 14 of 18,936 endpoints | open, pending |
-| hold in func, mbist and shift, every corner | no violation | +0.051 ns worst (shift, fast) | met |
+| utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% placed (run base), 62.89% at the end | met (floorplan check) |
+| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | open, pending |
+| hold in func, mbist and shift, every corner | no violation | +0.049 ns worst (shift, fast); func fast +0.053 ns | met |
 | shift (25 MHz) setup | no violation | +15.79 ns | met |
-| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.472 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]); run base had +0.374 and +0.070 | met; hold margin 6 ps below run base's |
-| macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.879 ns setup (port A data out, slow), +0.073 ns hold (port B BIST pins, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
+| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]); run base had +0.374 and +0.070 | met; hold margin 6 ps below run base's |
+| macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.875 ns setup (port A data out, slow), +0.053 ns hold (port A byte mask, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each (runs/correlation-record.txt) | met |
 | macro clock advance (review R6) | about 1.0 ns slow | 0.58 ns slow, 0.21 ns fast (flow) | short; macro input hold met at sign-off |
-| slew and load (electrical) | Liberty limits | 14 slew and 6 load pins over at slow, 1 slew pin at typ | open, pending |
-| routing rules, opens, shorts | clean | no open or short; 19,202 rule markers (minimum area, the ECO's lost patches) | failed in the run of record; fixed in the flow since |
-| antenna | clean | 19 nets over | failed in the run of record; fixed in the flow since |
+| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ | open, pending |
+| routing rules, opens, shorts | clean | no open or short, 0 rule violations | met |
+| antenna | clean | 0 nets over | met |
 | routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
 | supply grid | every supply pin on its net | pass | met |
-| power and static IR drop by sign-off, fed at the core supply pads | at most 3% | 171.1 mW; 1.178% VDD, 0.923% VSS | met |
-| BIST power against the workload's, IR drop at the higher (R12, own script) | at most 3% | 154.6 mW against 134.0 mW (core, typical corner); 2.217% VDD, 1.875% VSS | met |
-| DRC (kit deck with extra rules, density) and LVS | clean | DRC: minimum-area markers on Metal2 to Metal4 from the ECO, 6 width and space; LVS 25 of 25 | DRC failed in the run of record |
+| power and static IR drop by sign-off, fed at the core supply pads | at most 3% | 171.1 mW; 1.177% VDD, 0.922% VSS | met |
+| BIST power against the workload's, IR drop at the higher (R12, own script) | at most 3% | 154.6 mW against 134.0 mW (core, typical corner); 2.217% VDD, 1.867% VSS | met |
+| DRC (kit deck with extra rules, density) and LVS | clean | DRC 0 (863 rules and density); LVS 25 of 25 | met |
 | scan: eight chains within 10%, lockups, shift simulation | balanced, every chain flushed | 1,118 to 1,122 registers, 10 lockups, all chains flushed | met (own scripts) |
-| macro functional ports under test (review S4) | every stuck-at fault at the pins | 1,770 of 2,568 detected, 798 redundant behind tie-offs, none missed; 12,303 of 12,303 expected bits | met (own script, `make ram-test` run on the run of record's final netlist after it; commit 5cbf6e8 did not yet run it in `make signoff`) |
+| macro functional ports under test (review S4) | every stuck-at fault at the pins | 1,770 of 2,568 detected, 798 redundant behind tie-offs, none missed; 12,303 of 12,303 expected bits | met (own script, in `make signoff`) |
 | four-state reset simulation | no unknown control output | pass | met (own script) |
 
 ## What is closed and what is open
@@ -87,21 +86,20 @@ notes are doc/test.rst, doc/package.rst and doc/power.rst, and `make handoff` bu
 
 Open, each in signoff/pending with its figure:
 
-- core_clk setup at the slow corner: -0.134 ns on 14 endpoints in the run of record, caused by the
-  ECO's buffering on nets that it saw without parasitics. With the revised ECO, run s2 (the same
-  layout up to routing, built in the working tree) reads -0.041 ns on one endpoint by the sign-off,
-  bank 3's pending_write to b_addr_q[3].
-- slew and load: 14 slew and 6 load pins over at the slow corner in the run of record, most on the
-  ECO's own buffers; 3 slew and 5 load pins on run s2 with the revised ECO.
-- routing, DRC and antenna: the run of record's ECO lost the router's minimum-area patches by writing
-  its database after an extraction, and rerouted without antenna repair. Both are fixed in the flow
-  since (9fbb237): on run s2 the sign-off's routing and antenna checks pass. DRC was not run on it.
+- core_clk setup at the slow corner: -0.041 ns on one endpoint in the run of record, bank 3's
+  pending_write[0] to b_addr_q[3]; the flop drives 216 fF. Four ECO variants were tried (record
+  *ECO attempts on the routed database of run s2*); the best is the run of record's.
+- slew and load: 3 slew and 5 load pins over at the slow corner, 1 load pin at typ. 40% repair
+  margins clear them all (runs s3 and s5), but those runs' full reroutes lost 0.05 to 0.42 ns of setup.
 - the macro clock advance reaches 0.58 ns of the 1.0 ns planned; macro input hold is met anyway. The
   branch is tapped at the placement estimate's depth, and the register tree comes out 0.58 ns faster
   after extraction while the branch changes by 0.14 ns.
-- the ECO clears every wire and routes the chip again (32 minutes at eight threads): clearing only the
+- the ECO clears every wire and routes the chip again (32 minutes at eight threads). Clearing only the
   changed nets left the router at 755,806 violations, because a fresh session's global route guides
-  every net.
+  every net; keeping the other nets' wires and clearing their guides stopped the router on
+  non-orthogonal wires (DRT-1010), and an incremental global route with congestion allowed stopped it
+  on congested guides (DRT-0352).
+- the egress hold margin at the fast corner is +0.064 ns, 6 ps below run base's +0.070 ns.
 
 Known gaps in verification, each still to be answered by a better test:
 
