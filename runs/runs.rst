@@ -122,15 +122,60 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not recorded
-   * - record
+   * - record-5cbf6e8
      - 5cbf6e8, make signoff
-     - GDS, sign-off run of record
+     - GDS, the earlier sign-off run of record
      - -0.134 (sign-off)
      - -1.144 (sign-off)
      - +0.051 (sign-off, shift at fast)
      - 0
      - router 0 before the ECO; sign-off 19,202 markers after it
      - 1,265,121
+   * - s3
+     - ECO experiment on s2's routed database
+     - ECO with 40% margins, setup margin 0.15 ns, full global and detailed route
+     - -0.461 (sign-off)
+     - not recorded
+     - -0.105 (sign-off, fast, 15 endpoints)
+     - 0
+     - router 0
+     - not recorded
+   * - x1
+     - ECO experiment on s2's routed database
+     - ECO routing only the changed nets; stopped in detailed routing (DRT-1010)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not recorded
+   * - s4
+     - ECO experiment on s2's routed database
+     - ECO with 40% margins, congestion allowed; stopped in detailed routing (DRT-0352)
+     - +0.052 (global-route estimates)
+     - not recorded
+     - not reached
+     - GRT-0115
+     - not reached
+     - not recorded
+   * - s5
+     - 40% margins from global route on, s2's clock tree
+     - GDS, partial sign-off
+     - -0.093 (sign-off)
+     - not recorded
+     - -0.009 (sign-off, fast)
+     - 0
+     - router 0
+     - not recorded
+   * - record
+     - 1ce06c5, make signoff
+     - GDS, sign-off run of record
+     - -0.041 (sign-off)
+     - -0.041 (sign-off)
+     - +0.049 (sign-off, shift at fast)
+     - 0
+     - router 0, deck 0 counted
+     - 1,265,127
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -140,7 +185,8 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*.
+of record at 5cbf6e8*; s3, x1, s4 and s5 in *ECO attempts on the routed database of run s2*; the run of
+record at 1ce06c5 in *Sign-off run of record at 1ce06c5*.
 
 RTL freeze
 ==========
