@@ -89,16 +89,27 @@ macro-pins:
 
 # timing ECO at the sign-off's parasitics: hold under the shift and then the functional constraints, then
 # the functional repair and the routing; reads the routed and filled database and writes 5_route.odb
-# again, so it can be repeated
+# again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
+# was measured on (x2e), since detailed routing depends on the thread count.
 .PHONY: eco
+ECO_ORFS := $(ORFS) NUM_CORES=6
 
 eco:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-		ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
-		ECO_MODE=hold ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_hold.odb
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-		ECO_MODE=func ECO_INPUT=5_4_eco_hold.odb ECO_OUTPUT=5_route.odb
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract \
+		ECO_MODE=extract ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco_shift_before.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+		ECO_MODE=shift ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_shift.odb \
+		ECO_SPEF=$(RESULTS)/5_4_eco_shift_before.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold_extract \
+		ECO_MODE=extract ECO_INPUT=5_4_eco_shift.odb ECO_SPEF=$(RESULTS)/5_4_eco_hold_before.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_hold \
+		ECO_MODE=hold ECO_INPUT=5_4_eco_shift.odb ECO_OUTPUT=5_4_eco_hold.odb \
+		ECO_SPEF=$(RESULTS)/5_4_eco_hold_before.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+		ECO_MODE=extract ECO_INPUT=5_4_eco_hold.odb ECO_SPEF=$(RESULTS)/5_4_eco_func_before.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+		ECO_MODE=func ECO_INPUT=5_4_eco_hold.odb ECO_OUTPUT=5_route.odb \
+		ECO_SPEF=$(RESULTS)/5_4_eco_func_before.spef
 	$(MAKE) --no-print-directory route-reports
 
 # final database and the flow's own stream, then seal ring and fill (flow/gds.mk)

@@ -1,7 +1,12 @@
-# timing ECO on the routed database at the sign-off's parasitics, in three sessions:
-#   ECO_MODE=shift  hold repair under the shift constraints; new cells placed, their nets left unrouted
-#   ECO_MODE=hold   the same under the functional constraints
-#   ECO_MODE=func   slew, load and setup repair under the functional constraints, then routing
+# timing ECO on the routed database at the sign-off's parasitics, in sessions:
+#   ECO_MODE=extract  extraction of ECO_INPUT into ECO_SPEF, for the session that follows; nothing written
+#   ECO_MODE=shift    hold repair under the shift constraints; new cells placed, their nets left unrouted
+#   ECO_MODE=hold     the same under the functional constraints, then slew and load repair on the
+#                     extraction
+#   ECO_MODE=func     slew, load and setup repair under the functional constraints at global-route
+#                     estimates, then routing of the whole design
+# Extraction reorders the database's wires and drops the router's patches, so the repair sessions read
+# the SPEF of an extraction session and never extract before they write the database.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -55,7 +60,11 @@ proc snapshot { block } {
   return $state
 }
 
-kf_extract $::env(RESULTS_DIR)/5_4_eco_${mode}_before.spef
+if { $mode == "extract" } {
+  kf_extract $::env(ECO_SPEF)
+  exit
+}
+kf_read_spef $::env(ECO_SPEF)
 summary before
 
 set before [snapshot $block]
@@ -70,6 +79,16 @@ if { $mode in {shift hold} } {
   # synchronizers' first stages unchecked for hold, but in shift every domain runs on core_clk, so those
   # paths get hold buffers in a session of their own.
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
+  if { $mode == "hold" } {
+    # Slew and load on the extraction, which every net that the shift session did not change still has:
+    # the slew and load misses of the run of record were all there before its ECO (u_core/_22_/Y at
+    # 2.69 ns against 2.507, place28685/X at 351 fF against 300), and the functional session's
+    # global-route estimates, which read long nets low, hid them from its repair. The shift session's
+    # new nets have no parasitics here. (In the functional session it stopped the estimates, EST-0005.)
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    set_case_analysis 0 [get_ports test_mode]
+  }
 } else {
   # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
   # the extracted parasitics it saw its own new nets without any (EST-0027), so it split a fanout of 9
@@ -147,10 +166,11 @@ if { $mode in {shift hold} } {
   exit
 }
 
-# A fresh session's incremental global route gives every net a new guide, and the detailed router then
-# routes every net again over the wires left in place: with only the changed, unwired and macro or pad
-# nets cleared, run b2 stood at 755,806 violations after its first pass. So every signal and clock wire
-# is cleared, and the whole design is routed from the new guides.
+# Every signal and clock wire is cleared, and the whole design is routed again from the guides. Keeping
+# the wires of the unchanged nets does not keep their routes: in run x2 (databases never written after
+# an extraction) the detailed router's first pass routed every net again, 20,702 violations against
+# 22,500 in a full route, and it stopped on pins that kept wires left without an access point
+# (DRT-1231), on nets that the ECO had not changed.
 set cleared 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
@@ -158,18 +178,57 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
-say "eco $mode: wires of $cleared nets cleared"
-global_route -end_incremental
+say "eco $mode: [llength $reroute] nets changed; wires of $cleared nets cleared"
+
+# guides that the global router marked congested are written again unmarked (see below); returns how
+# many nets had them
+proc kf_unmark_congested { block } {
+  set unmarked 0
+  foreach net [$block getNets] {
+    set marked 0
+    foreach guide [$net getGuides] {
+      if { [$guide isCongested] } {
+        set marked 1
+        break
+      }
+    }
+    if { !$marked } {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    foreach item $guides {
+      lassign $item layer via_layer box jumper to_term
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $to_term
+    }
+    incr unmarked
+  }
+  return $unmarked
+}
+
+# With the repair's buffers, the incremental global route can end with a little congestion (GRT-0116;
+# guides of 3 nets in run x2), and it marks those guides congested, which the detailed router refuses
+# (DRT-0352). The marked guides are written again unmarked, and the detailed router resolves the
+# overflow; the routing and DRC checks of the sign-off judge the result.
+global_route -end_incremental -allow_congestion
 
 # antenna repair as the flow's own routing stages do it, on the global route and again after detailed
 # routing; without it the rerouted chip had 19 nets over the antenna ratio at sign-off
 repair_antennas -iterations 5
 check_placement -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+say "eco $mode: guides of [kf_unmark_congested $block] nets were marked congested"
 detailed_route {*}$route_args
 set antenna_rounds 0
 while { [check_antennas] && $antenna_rounds < 3 } {
   repair_antennas
+  say "eco $mode: guides of [kf_unmark_congested $block] nets were marked congested"
   detailed_route {*}$route_args
   incr antenna_rounds
 }

@@ -37,6 +37,13 @@ proc kf_extract { spef { alone "" } } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  kf_read_spef $spef $alone
+}
+
+# reads a SPEF that kf_extract wrote, at each corner with its capacitance scaled. Extraction reorders
+# the database's wires and drops the router's patches, so a session that routes or writes the database
+# reads a SPEF written by an earlier session instead of extracting.
+proc kf_read_spef { spef { alone "" } } {
   foreach {corner scale} {slow 1.12 fast 0.88} {
     if { $alone != "" && $corner != $alone } {
       continue
