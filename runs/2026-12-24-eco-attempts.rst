@@ -129,3 +129,65 @@ miss of 0.04 to 0.09 ns after each full reroute is what limits this class: closi
 keeps the routed wires of the nets that it does not change.
 
 The commit that runs ``make signoff`` keeps the ECO of 9fbb237 (s2's), whose result is known.
+
+Run x2: no extraction in a session that routes, and repair on the extraction
+============================================================================
+
+Run x2 starts from run s2's routed and filled database (5_3_fillcell.odb) and runs the whole ECO
+again, six threads, in the working tree beside the release build, with three changes (commit 85d4be0):
+
+- Extraction runs in sessions of its own (ECO_MODE=extract), and the repair sessions read its SPEF.
+  x1 had extracted in the session that then routed around the kept wires, and the wires that the
+  router found non-orthogonal there were not in its input database; in x2 no session that writes or
+  routes the database extracts first, and DRT-1010 did not occur.
+- The hold session runs a design repair on the extraction (20% margins), since every slew and load
+  miss of the run of record was already on the extraction before its ECO (u_core/_22_/Y at 2.69 ns,
+  place28685/X at 351 fF) and the global-route estimates of the functional session read them low.
+  It inserted 51 buffers in 102 nets. In the functional session, after the global route had started,
+  the same repair made the estimates stop (EST-0005), so it moved to the hold session.
+- The incremental global route of the functional session ended with congestion (GRT-0116 without
+  -allow_congestion); with it, the guides of 3 nets were marked congested, which the detailed router
+  refuses (DRT-0352, the cause of s4's stop). Those guides are written again unmarked.
+
+x2d kept the wires of every net that the ECO had not changed (389 nets lost theirs). The detailed
+router's first pass still routed the whole chip: 20,702 violations, against 22,500 in the full route
+of s2. It then stopped on pins left without an access point (DRT-1231) on nets that the ECO had not
+changed: clknet_leaf_228_core_clk_core_regs, bank 3 bist_addr_q[4], and, after their wires were
+removed and the router run again (41,403 violations in that first pass), ingress 1 wr_gray[1]. The
+run was stopped there. The router does not keep the routes of kept wires, so this gains nothing over
+clearing them, and the ECO clears every wire as before (x2e).
+
+x2e, the committed ECO, on the same hold database: the functional session changed 29 instances and
+389 nets, and the chip was routed again in full to 0 violations, with one antenna round. Partial
+sign-off (``--only parasitics,corners,slack,electrical,routing,antenna``) on its final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - x2e
+     - run of record (1ce06c5)
+   * - setup, func and mbist, slow
+     - +0.055 ns (egress 1 generator ais_frame[3] to host read_select[1])
+     - -0.041 ns, 1 endpoint
+   * - hold, every mode, fast
+     - +0.052 ns (shift), func +0.054 ns
+     - +0.049 ns (shift), func +0.053 ns
+   * - egress outputs
+     - setup +0.418 ns at slow, hold +0.064 ns at fast
+     - setup +0.502 ns, hold +0.064 ns
+   * - slew, slow
+     - 3 pins, worst 2.631 ns against 2.507 (u_core/_23_/A)
+     - 3 pins, 2.677 ns
+   * - load, slow and typ
+     - 2 pins at slow (egress 0 response_data[62] 319.6 fF, place29189/X 307.8 fF), none at typ
+     - 5 at slow, 1 at typ
+   * - routing, antenna
+     - pass
+     - pass
+
+The sign-off failed its slack check only on the two setup rows of signoff/pending, which nothing fails
+under any more; they were removed with the commit. The repair on the extraction did not touch the
+net u_core/_02_ (a nand3_1 over 405 um): after it, the same session's STA still read 2.70 ns at
+u_core/_23_/A, while place28685/X, bank 4 rsp_data[6] and egress 0 rd_word[4] were repaired. Why
+repair_design passes that net over was not found.

@@ -176,6 +176,15 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0, deck 0 counted
      - 1,265,127
+   * - x2e
+     - 85d4be0's ECO on s2's routed database
+     - GDS, partial sign-off
+     - +0.055 (sign-off)
+     - 0
+     - +0.052 (sign-off, shift at fast)
+     - 0
+     - router 0
+     - not recorded
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -185,7 +194,7 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4 and s5 in *ECO attempts on the routed database of run s2*; the run of
+of record at 5cbf6e8*; s3, x1, s4, s5 and x2 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*.
 
 RTL freeze
