@@ -67,6 +67,69 @@ if { $mode == "extract" } {
 kf_read_spef $::env(ECO_SPEF)
 summary before
 
+# Pins over their slew or load limit at any corner, read from the STA's report
+proc kf_electrical_violators { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+# A buffer next to the driver of every signal net of standard cells that is still over a slew or load
+# limit. Nets at pads and macros are left to the repair (their limits there are the sign-off's own).
+proc kf_buffer_remaining { block } {
+  set nets {}
+  foreach name [kf_electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if { $pin == "" } {
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $pin == "" } {
+      say "eco $::mode: pin $name over its limit not found"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net == "" } {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getSigType] != "SIGNAL" || [$db_net isDoNotTouch] || [llength [$db_net getBTerms]] > 0 } {
+      continue
+    }
+    set standard 1
+    set driver ""
+    foreach iterm [$db_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { [$master getType] != "CORE" } {
+        set standard 0
+      }
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $standard && $driver != "" } {
+      dict set nets [$db_net getName] $driver
+    }
+  }
+  set count 0
+  dict for {name driver} $nets {
+    lassign [[$driver getInst] getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_drive_$count -net_name eco_drive_net_$count
+    say "eco $::mode: buffer eco_drive_$count after [[$driver getInst] getName] on $name"
+    incr count
+  }
+  return $count
+}
+
 set before [snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -87,6 +150,10 @@ if { $mode in {shift hold} } {
     # new nets have no parasitics here. (In the functional session it stopped the estimates, EST-0005.)
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    # repair_design leaves some nets over their limits on the extraction (in run x2e, u_core/_02_, a
+    # nand3_1 over 405 um, at 2.70 ns against 2.507); each such net of standard cells gets a buffer
+    # next to its driver, which then drives the wire
+    kf_buffer_remaining $block
     set_case_analysis 0 [get_ports test_mode]
   }
 } else {
