@@ -191,3 +191,36 @@ under any more; they were removed with the commit. The repair on the extraction 
 net u_core/_02_ (a nand3_1 over 405 um): after it, the same session's STA still read 2.70 ns at
 u_core/_23_/A, while place28685/X, bank 4 rsp_data[6] and egress 0 rd_word[4] were repaired. Why
 repair_design passes that net over was not found.
+
+Run x3: a buffer at the driver of what the repair leaves
+========================================================
+
+x3 repeats x2's hold and functional sessions from the same shift database, six threads, with one more
+step at the end of the hold session's design repair (commit b45bd70): every pin that the STA still
+reads over its slew or load limit on the extraction, on a net of standard cells only, gets a buf_8
+next to the net's driver, which then drives the wire. It found three nets: u_core/_02_ (the nand3_1
+over 405 um), egress 0 response_data[81] and place29189's output. The functional session changed 29
+instances and 394 nets, and the full reroute ended at 0 violations. Partial sign-off on its final
+database (parasitics, corners, slack, electrical, routing, antenna):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - x3
+   * - setup, func and mbist, slow
+     - +0.054 ns (egress 1 generator ais_frame[3] to host read_select[1])
+   * - hold, fast
+     - func +0.058 ns (bank 5 bist_data_q to B_BIST_DIN[31]), shift +0.064 ns
+   * - egress outputs
+     - setup +0.470 ns at slow, hold +0.064 ns at fast
+   * - slew
+     - none over at any corner
+   * - load
+     - 1 pin at slow: egress 0 sequencer response_data[62] 319.9 fF against 300
+   * - routing, antenna
+     - pass
+
+The one pin left is an 800 um net (a flop at x = 1,700 um driving an inverter at x = 891 um) that read
+300 fF on the extraction before the ECO, just inside the limit, and that the full reroute lengthened.
+A margin on the step's limits would take it in: at 10% it selects 242 standard-cell pins, at 20% 401.

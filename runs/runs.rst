@@ -185,6 +185,15 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not recorded
+   * - x3
+     - b45bd70's ECO on s2's routed database
+     - GDS, partial sign-off
+     - +0.054 (sign-off)
+     - 0
+     - +0.058 (sign-off, func at fast)
+     - 0
+     - router 0
+     - not recorded
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -194,7 +203,7 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4, s5 and x2 in *ECO attempts on the routed database of run s2*; the run of
+of record at 5cbf6e8*; s3, x1, s4, s5, x2 and x3 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*.
 
 RTL freeze
