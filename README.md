@@ -10,17 +10,23 @@ scan, in a 69-pad ring on a 2,580 um die.
 ![routed chip, run of record](runs/route-record.png)
 
 The design is **not signed off**. `make signoff` builds the chip from a clean checkout to a sealed and
-filled GDS and runs the sign-off command and the project's own checks. Its run of record ran once,
-uninterrupted, on a clean clone of commit 1ce06c5 (figures in runs/signoff.csv; tree report
-runs/tree-record.txt, correlation runs/correlation-record.txt, macro pins runs/macro-pins-record.txt).
-The sign-off ended SIGNOFF OPEN with 28 checks passed, DRC, LVS, routing, antenna, grid, IR and
-rebuilt included; open, on signoff/pending: slack (setup -0.041 ns on one endpoint at the slow corner,
-bank 3 pending_write to b_addr_q[3]) and electrical (3 slew pins, worst 2.677 ns against 2.507 on
-u_core/_23_/A; 5 load pins at slow, worst 351 fF against 300, 1 at typ). All 11 own checks that
-followed passed. Hold is met in every mode at every corner (worst +0.049 ns, shift at fast). The
-attempts at the open classes since are in the record *ECO attempts on the routed database of run s2*:
-40% slew and load margins clear the electrical misses, but each full reroute costs 0.04 to 0.46 ns of
-setup, so closure needs an ECO that keeps the wires of unchanged nets.
+filled GDS and runs the sign-off command and the project's own checks.
+
+- **Run of record:** one uninterrupted `SIGNOFF_RECORD=1 make signoff` on a clean clone of commit
+  1ce06c5 (figures in runs/signoff.csv; tree report runs/tree-record.txt, correlation
+  runs/correlation-record.txt, macro pins runs/macro-pins-record.txt; record *Sign-off run of record
+  at 1ce06c5*). SIGNOFF OPEN with 28 checks passed, DRC, LVS, routing, antenna, grid, IR and rebuilt
+  included; open, on its pending list: slack (setup -0.041 ns on one endpoint at the slow corner,
+  bank 3 pending_write to b_addr_q[3]) and electrical (3 slew pins, worst 2.677 ns against 2.507 on
+  u_core/_23_/A; 5 load pins at slow, worst 351 fF against 300, 1 at typ). All 11 own checks that
+  followed passed. Hold is met in every mode at every corner (worst +0.049 ns, shift at fast).
+- **Release 1.0** (tag v1.0, commit dae6fa3, which has the flow of 1ce06c5): see *Release notes*
+  below.
+- **At this commit** the ECO is newer (b45bd70) and has not been through a clean run. On run s2's
+  routed layout (run x3, partial sign-off) it meets setup (+0.054 ns) and hold (+0.058 ns) in every
+  mode and clears every slew miss; one load pin is over (egress 0 response_data[62], 319.9 fF against
+  300), the only row left in signoff/pending. The attempts are in the record *ECO attempts on the
+  routed database of run s2*.
 
 ## RTL freeze
 
@@ -54,14 +60,14 @@ picosecond on run base and on the run of record (runs/correlation-base.txt, runs
 | size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
 | utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% placed (run base), 62.89% at the end | met (floorplan check) |
-| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | open, pending |
+| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.054 ns on run x3 with the ECO of this commit | open in the run of record; met on run x3 (no clean run yet) |
 | hold in func, mbist and shift, every corner | no violation | +0.049 ns worst (shift, fast); func fast +0.053 ns | met |
 | shift (25 MHz) setup | no violation | +15.79 ns | met |
 | egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]); run base had +0.374 and +0.070 | met; hold margin 6 ps below run base's |
 | macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.875 ns setup (port A data out, slow), +0.053 ns hold (port A byte mask, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each (runs/correlation-record.txt) | met |
 | macro clock advance (review R6) | about 1.0 ns slow | 0.58 ns slow, 0.21 ns fast (flow) | short; macro input hold met at sign-off |
-| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ | open, pending |
+| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; run x3: no slew pin, 1 load pin (319.9 fF) | open, pending |
 | routing rules, opens, shorts | clean | no open or short, 0 rule violations | met |
 | antenna | clean | 0 nets over | met |
 | routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
@@ -84,22 +90,27 @@ the RAM-sequential macro test, four-state reset, BIST power with the IR drop, th
 flow's timing with the sign-off's, and the macro pin report. The test, package and power hand-off
 notes are doc/test.rst, doc/package.rst and doc/power.rst, and `make handoff` builds the views.
 
-Open, each in signoff/pending with its figure:
+Open:
 
-- core_clk setup at the slow corner: -0.041 ns on one endpoint in the run of record, bank 3's
-  pending_write[0] to b_addr_q[3]; the flop drives 216 fF. Four ECO variants were tried (record
-  *ECO attempts on the routed database of run s2*); the best is the run of record's.
-- slew and load: 3 slew and 5 load pins over at the slow corner, 1 load pin at typ. 40% repair
-  margins clear them all (runs s3 and s5), but those runs' full reroutes lost 0.05 to 0.42 ns of setup.
+- load at the slow corner, in signoff/pending: with the ECO of this commit (run x3), 1 pin over,
+  egress 0 response_data[62] at 319.9 fF against 300, an 800 um net that read 300 fF before the ECO
+  and that its full reroute lengthened. In the run of record and release 1.0: 5 load pins at slow and 1
+  at typ, and 3 slew pins.
+- core_clk setup at the slow corner in the run of record and release 1.0: -0.041 ns on one endpoint,
+  bank 3's pending_write[0] to b_addr_q[3]. Met on run x3 with the ECO of this commit (+0.054 ns),
+  which has not yet been through a clean `make signoff`.
+- the ECO is not incremental: it clears every wire and routes the chip again (32 minutes at eight
+  threads, about 45 at six). Three ways of keeping the other nets' wires failed: guides cleared on
+  them stopped the router on non-orthogonal wires (x1, DRT-1010, wires reordered by an extraction in
+  the same session); an incremental global route with congestion allowed stopped it on congested
+  guides (s4, DRT-0352); and with neither (x2) its first pass routed every net again (20,702
+  violations against 22,500 for a full route) and stopped on pins left without access points
+  (DRT-1231). The detailed router does not keep kept wires, which limits this.
 - the macro clock advance reaches 0.58 ns of the 1.0 ns planned; macro input hold is met anyway. The
   branch is tapped at the placement estimate's depth, and the register tree comes out 0.58 ns faster
-  after extraction while the branch changes by 0.14 ns.
-- the ECO clears every wire and routes the chip again (32 minutes at eight threads). Clearing only the
-  changed nets left the router at 755,806 violations, because a fresh session's global route guides
-  every net; keeping the other nets' wires and clearing their guides stopped the router on
-  non-orthogonal wires (DRT-1010), and an incremental global route with congestion allowed stopped it
-  on congested guides (DRT-0352).
-- the egress hold margin at the fast corner is +0.064 ns, 6 ps below run base's +0.070 ns.
+  after extraction while the branch changes by 0.14 ns. No tree for each region was built.
+- the egress hold margin at the fast corner is +0.064 ns, 6 ps below run base's +0.070 ns (run of
+  record, release 1.0 and x3 alike).
 
 Known gaps in verification, each still to be answered by a better test:
 
