@@ -176,6 +176,15 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0, deck 0 counted
      - 1,265,127
+   * - release-1.0
+     - dae6fa3 (tag v1.0), make signoff, then signoff run --release
+     - GDS, sign-off, release run (SIGNOFF FAIL: slack, electrical)
+     - -0.041 (sign-off)
+     - -0.041 (sign-off)
+     - +0.049 (sign-off, shift at fast)
+     - 0
+     - router 0, deck 0 counted
+     - 1,265,127
    * - x2e
      - 85d4be0's ECO on s2's routed database
      - GDS, partial sign-off
@@ -204,7 +213,7 @@ The placement runs are described in the record *First placement of the full chip
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
 of record at 5cbf6e8*; s3, x1, s4, s5, x2 and x3 in *ECO attempts on the routed database of run s2*; the run of
-record at 1ce06c5 in *Sign-off run of record at 1ce06c5*.
+record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*.
 
 RTL freeze
 ==========

@@ -20,13 +20,41 @@ filled GDS and runs the sign-off command and the project's own checks.
   bank 3 pending_write to b_addr_q[3]) and electrical (3 slew pins, worst 2.677 ns against 2.507 on
   u_core/_23_/A; 5 load pins at slow, worst 351 fF against 300, 1 at typ). All 11 own checks that
   followed passed. Hold is met in every mode at every corner (worst +0.049 ns, shift at fast).
-- **Release 1.0** (tag v1.0, commit dae6fa3, which has the flow of 1ce06c5): see *Release notes*
-  below.
+- **Release 1.0** (tag v1.0, commit dae6fa3, which has the flow of 1ce06c5): one `make signoff` on
+  a clean clone, then `signoff run signoff/kingfisher.toml --release`: **SIGNOFF FAIL**, 29 checks
+  passed, failed slack and electrical (see *Release notes*).
 - **At this commit** the ECO is newer (b45bd70) and has not been through a clean run. On run s2's
   routed layout (run x3, partial sign-off) it meets setup (+0.054 ns) and hold (+0.058 ns) in every
   mode and clears every slew miss; one load pin is over (egress 0 response_data[62], 319.9 fF against
   300), the only row left in signoff/pending. The attempts are in the record *ECO attempts on the
   routed database of run s2*.
+
+## Release notes, 1.0
+
+Release 1.0 is commit dae6fa3, tagged v1.0 (record *Release 1.0*). On a clean clone, `make signoff`
+ran uninterrupted in 4 h 0 min: its sign-off ended SIGNOFF OPEN with 29 checks passed, with every
+figure equal to the run of record's, and its 11 own checks passed. The release run that followed,
+`signoff run signoff/kingfisher.toml --release`, ended **SIGNOFF FAIL**: 29 checks passed, and the two
+classes on the pending list failed, since the release bars allow nothing open.
+
+What the release holds: the RTL frozen at a29ca5e with its bench (100% lines, 99.24% branches; 29 of
+30 mutants caught), the three modes' constraints, the flow to a sealed and filled GDS with eight scan
+chains, the RAM-sequential macro test, and the hand-off views and notes (doc/test.rst,
+doc/package.rst, doc/power.rst; `make handoff`). DRC (0 counted), LVS (25 of 25), routing, antenna,
+grid, IR (1.177% VDD, 0.922% VSS), power (171.1 mW), hold in every mode and corner, and both outline
+goals pass.
+
+Misses, each after three or more different attempts (records *ECO attempts on the routed database of
+run s2* and *Release 1.0*):
+
+| miss | best figure in the release | what limits it |
+|---|---|---|
+| core_clk setup, func and mbist, slow corner | -0.041 ns on 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | the ECO routes the whole chip again, which moves paths near the limit by 0.04 to 0.46 ns; met since by the ECO of this commit on run x3 (+0.054 ns), not yet in a clean run |
+| slew, slow corner | 3 pins, 2.677 ns against 2.507 (u_core/_23_/A) | the repair at global-route estimates reads long nets low; cleared on run x3 by a buffer at the driver |
+| load, slow and typical corners | 5 pins at slow (351.4 fF against 300), 1 at typ (315.2 fF) | the same estimates; run x3 leaves 1 pin (319.9 fF) on a net that the full reroute lengthened |
+
+Also open in the release: the macro clock advance (0.58 ns of the planned 1.0), the egress hold margin
+at the fast corner (+0.064 ns against run base's +0.070), and an ECO that is not incremental.
 
 ## RTL freeze
 
