@@ -69,6 +69,13 @@ summary before
 
 # Pins over their slew or load limit at any corner, read from the STA's report
 proc kf_electrical_violators { } {
+  # with ECO_DRIVE_MARGIN percent, pins within that margin of the library's limits at the slow corner
+  # (300 fF, 2.507 ns) count too: a full reroute moves a long net's load by a few percent
+  set margin [expr {[info exists ::env(ECO_DRIVE_MARGIN)] ? $::env(ECO_DRIVE_MARGIN) : 0}]
+  if { $margin > 0 } {
+    set_max_capacitance [expr {0.300 * (1.0 - $margin / 100.0)}] [current_design]
+    set_max_transition [expr {2.507 * (1.0 - $margin / 100.0)}] [current_design]
+  }
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
@@ -91,7 +98,10 @@ proc kf_buffer_remaining { block } {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
     }
     if { $pin == "" } {
-      say "eco $::mode: pin $name over its limit not found"
+      # top-level ports (pads' board side) are not pins; anything else is reported
+      if { [get_ports -quiet $name] == "" } {
+        say "eco $::mode: pin $name over its limit not found"
+      }
       continue
     }
     set net [get_nets -quiet -of_objects $pin]
