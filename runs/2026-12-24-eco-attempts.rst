@@ -224,3 +224,15 @@ database (parasitics, corners, slack, electrical, routing, antenna):
 The one pin left is an 800 um net (a flop at x = 1,700 um driving an inverter at x = 891 um) that read
 300 fF on the extraction before the ECO, just inside the limit, and that the full reroute lengthened.
 A margin on the step's limits would take it in: at 10% it selects 242 standard-cell pins, at 20% 401.
+
+Run x4: the driver buffers with a 5% margin
+===========================================
+
+x4 repeats x3 with ECO_DRIVE_MARGIN=5, so that the step also takes pins within 5% of the limits
+(285 fF, 2.382 ns), at four threads beside the release build. The step inserted 123 buffers; the
+hold session changed 200 instances and 567 nets. The functional session's incremental global route
+marked the guides of 146 nets congested (3 to 5 in x2e and x3), and its repair saw setup at
+-0.431 ns on 97 endpoints at the estimates. After the full reroute (0 violations) the flow's
+extraction, which has matched the sign-off's to the picosecond on the 20 worst endpoints, read setup
+-0.090 ns on 2 endpoints, hold +0.060 ns. So the margin trades the one load pin for setup, and it stays
+at 0 in the committed flow. Its sign-off was not run before this record was written.
