@@ -234,5 +234,7 @@ hold session changed 200 instances and 567 nets. The functional session's increm
 marked the guides of 146 nets congested (3 to 5 in x2e and x3), and its repair saw setup at
 -0.431 ns on 97 endpoints at the estimates. After the full reroute (0 violations) the flow's
 extraction, which has matched the sign-off's to the picosecond on the 20 worst endpoints, read setup
--0.090 ns on 2 endpoints, hold +0.060 ns. So the margin trades the one load pin for setup, and it stays
-at 0 in the committed flow. Its sign-off was not run before this record was written.
+-0.090 ns on 2 endpoints, hold +0.060 ns. Partial sign-off on its final database: setup -0.0897 ns on
+2 endpoints (bank 1 pending_write[0] to b_men_q), hold met, no slew pin, and still 1 load pin, another
+long egress 0 sequencer net (response_data[186], 311.5 fF against 300); routing and antenna pass. So
+the margin lost setup and did not clear the load class, and it stays at 0 in the committed flow.

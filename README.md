@@ -123,7 +123,8 @@ Open:
 - load at the slow corner, in signoff/pending: with the ECO of this commit (run x3), 1 pin over,
   egress 0 response_data[62] at 319.9 fF against 300, an 800 um net that read 300 fF before the ECO
   and that its full reroute lengthened. A 5% margin on the driver-buffer step (run x4) took it in with
-  123 buffers, but congested the global route and lost setup (-0.090 ns by the flow's extraction). In
+  123 buffers, but congested the global route, lost setup (-0.090 ns at sign-off) and left another
+  long net over (311.5 fF). In
   the run of record and release 1.0: 5 load pins at slow and 1 at typ, and 3 slew pins.
 - core_clk setup at the slow corner in the run of record and release 1.0: -0.041 ns on one endpoint,
   bank 3's pending_write[0] to b_addr_q[3]. Met on run x3 with the ECO of this commit (+0.054 ns),
