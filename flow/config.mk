@@ -80,6 +80,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SETUP_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
+# the ECO's driver buffers also go on nets within this percent of their driver's own slew or load limit:
+# the full reroute that follows moved loads that stood above 70% of their limit by up to +17% (run x3,
+# its extraction before the hold session against the one after routing; 10 of 84 grew by more than 4%),
+# and took egress 0 response_data[62] from 300 fF to 320
+export ECO_DRIVE_MARGIN = 15
 
 # every stage
 # margins over the repair's own parasitics: from global route to extraction, setup fell by up to 0.35 ns

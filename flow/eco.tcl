@@ -67,23 +67,71 @@ if { $mode == "extract" } {
 kf_read_spef $::env(ECO_SPEF)
 summary before
 
-# Pins over their slew or load limit at any corner, read from the STA's report
+# Output pins' load limits in a Liberty file, as a dict of "cell/pin" to picofarads
+proc kf_liberty_load_limits { lib } {
+  set limits {}
+  set cell ""
+  set pin ""
+  set channel [open $lib]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell] } {
+      set pin ""
+    } elseif { [regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin] } {
+    } elseif { $cell != "" && $pin != "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] } {
+      dict set limits $cell/$pin $value
+    }
+  }
+  close $channel
+  if { [dict size $limits] == 0 } {
+    utl::error FLW 951 "no load limit found in $lib"
+  }
+  return $limits
+}
+
+# Pins over their slew or load limit at any corner, read from the STA's report. With ECO_DRIVE_MARGIN
+# percent, pins within that margin of their own limits at the slow corner count too, since the full
+# reroute that follows moves a long net's load by a few percent (run x3: egress 0 response_data[62] from
+# 300 fF to 320). Each output's load limit is its own cell's (0.3 pF for a drive of 1, 0.6 for 2 and so
+# on, in the slow Liberty); one design-wide figure flagged every stronger driver above it (run x4).
 proc kf_electrical_violators { } {
-  # with ECO_DRIVE_MARGIN percent, pins within that margin of the library's limits at the slow corner
-  # (300 fF, 2.507 ns) count too: a full reroute moves a long net's load by a few percent
   set margin [expr {[info exists ::env(ECO_DRIVE_MARGIN)] ? $::env(ECO_DRIVE_MARGIN) : 0}]
+  set scale [expr {1.0 - $margin / 100.0}]
   if { $margin > 0 } {
-    set_max_capacitance [expr {0.300 * (1.0 - $margin / 100.0)}] [current_design]
-    set_max_transition [expr {2.507 * (1.0 - $margin / 100.0)}] [current_design]
+    # every pin above the floor is reported with its load, and judged below against its own limit
+    set_max_capacitance 0.100 [current_design]
+    set_max_transition [expr {2.507 * $scale}] [current_design]
   }
   sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -violators -digits 4
   set text [sta::redirect_string_end]
   set pins {}
-  foreach line [split $text "\n"] {
-    if { [regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin] } {
-      lappend pins $pin
+  set section ""
+  set limits {}
+  if { $margin > 0 } {
+    foreach lib $::env(SLOW_LIB_FILES) {
+      if { [string match *stdcell* [file tail $lib]] } {
+        set limits [dict merge $limits [kf_liberty_load_limits $lib]]
+      }
     }
+  }
+  foreach line [split $text "\n"] {
+    if { [regexp {^max (slew|capacitance)} $line -> section] } {
+      continue
+    }
+    if { ![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+-\S+ \(VIOLATED\)} $line -> pin limit value] } {
+      continue
+    }
+    if { $margin > 0 && $section == "capacitance" } {
+      set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+      if { $object == "" } {
+        continue
+      }
+      set key "[get_property [get_cells -of_objects $object] ref_name]/[get_property $object lib_pin_name]"
+      if { ![dict exists $limits $key] || $value <= [dict get $limits $key] * $scale } {
+        continue
+      }
+    }
+    lappend pins $pin
   }
   return [lsort -unique $pins]
 }
