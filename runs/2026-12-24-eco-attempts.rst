@@ -238,3 +238,56 @@ extraction, which has matched the sign-off's to the picosecond on the 20 worst e
 2 endpoints (bank 1 pending_write[0] to b_men_q), hold met, no slew pin, and still 1 load pin, another
 long egress 0 sequencer net (response_data[186], 311.5 fF against 300); routing and antenna pass. So
 the margin lost setup and did not clear the load class, and it stays at 0 in the committed flow.
+
+x4's margin, and the counts given under x3 for 10% and 20%, judged every load against one design-wide
+figure, 300 fF less the margin. Only drive-1 cells have that limit in the slow Liberty (drive 2 has
+0.6 pF, drive 4 1.2 pF and so on), so every stronger driver above the figure was taken in as well:
+that is where most of x4's 123 buffers came from.
+
+Run x5: the margin against each pin's own limit
+===============================================
+
+Commit 7262945 judges each load against its own cell's limit, read from the slow Liberty, and sets
+ECO_DRIVE_MARGIN to 15 in flow/config.mk. The margin comes from x3's extractions before its hold
+session and after its reroute: of the 84 output pins that stood above 70% of their own load limit
+before, the reroute moved them by up to +17% (one pin; the next +7.7%), and no pin at or below 90% of
+its limit ended over it. On x3's hold-session database at its extraction, 21 output pins stand above
+90% of their own load limit and 33 above 85%.
+
+x5 repeats x3's hold and functional sessions from the same shift database, six threads. The step put a
+buf_8 at the driver of 27 nets, egress 0 response_data[62] among them; the hold session changed 104
+instances and 376 nets. The functional session's global route marked 6 and then 7 nets' guides
+congested (x3: 5, 17, 4), and its full reroute ended at 0 violations. The flow's extraction read setup
++0.023 ns and hold +0.057 ns at fast. Partial sign-off on its final database (build/so-x5: parasitics,
+corners, slack, electrical, routing, antenna), every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - x3
+     - x5
+   * - setup, func and mbist, slow
+     - +0.054 ns
+     - +0.023 ns (egress 1 generator ais_frame[3] to host read_select[1])
+   * - hold, fast
+     - func +0.058 ns, shift +0.064 ns
+     - func +0.057 ns (bank 5 bist_data_q to B_BIST_DIN[31]), shift +0.048 ns (ingress 0 FIFO entry[21]
+       to arrived_data[3])
+   * - egress outputs
+     - setup +0.470 ns at slow, hold +0.064 ns at fast
+     - setup +0.470 ns at slow (w_out_data[0]), hold +0.064 ns at fast (e_out_data[5])
+   * - slew
+     - none over
+     - none over (28 of 28 electrical items passed)
+   * - load
+     - 1 pin at slow (319.9 fF)
+     - none over
+   * - routing, antenna
+     - pass
+     - pass
+
+Worst setup fell from +0.054 ns to +0.023 ns on the same endpoint as x3's; which of the changes moved
+it (the 27 buffers, or the reroute that they perturbed) was not traced.
+The egress hold at the fast corner stays 6 ps below run base's +0.070 ns. A clean `make signoff` of
+7262945 was started on these grounds.

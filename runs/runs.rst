@@ -203,6 +203,24 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not recorded
+   * - x4
+     - 5675461's ECO, margin 5 (one design-wide load figure), on s2's routed database
+     - GDS, partial sign-off
+     - -0.090 (sign-off)
+     - not recorded
+     - +0.060 (flow)
+     - 0
+     - router 0
+     - not recorded
+   * - x5
+     - 7262945's ECO (margin 15, each pin against its own limit) on s2's routed database
+     - GDS, partial sign-off
+     - +0.023 (sign-off)
+     - 0
+     - +0.048 (sign-off, shift at fast)
+     - 0
+     - router 0
+     - not recorded
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -212,7 +230,7 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4, s5, x2 and x3 in *ECO attempts on the routed database of run s2*; the run of
+of record at 5cbf6e8*; s3, x1, s4, s5, x2, x3, x4 and x5 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*.
 
 RTL freeze
