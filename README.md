@@ -23,11 +23,11 @@ filled GDS and runs the sign-off command and the project's own checks.
 - **Release 1.0** (tag v1.0, commit dae6fa3, which has the flow of 1ce06c5): one `make signoff` on
   a clean clone, then `signoff run signoff/kingfisher.toml --release`: **SIGNOFF FAIL**, 29 checks
   passed, failed slack and electrical (see *Release notes*).
-- **At this commit** the ECO is newer (b45bd70) and has not been through a clean run. On run s2's
-  routed layout (run x3, partial sign-off) it meets setup (+0.054 ns) and hold (+0.058 ns) in every
-  mode and clears every slew miss; one load pin is over (egress 0 response_data[62], 319.9 fF against
-  300), the only row left in signoff/pending. The attempts are in the record *ECO attempts on the
-  routed database of run s2*.
+- **At this commit** the ECO is newer (7262945): its driver-buffer step also takes nets within 15%
+  of their driver's own load or slew limit. On run s2's routed layout (run x5, partial sign-off) it
+  meets setup (+0.023 ns) and hold (+0.048 ns, shift at fast) in every mode, with no slew or load pin
+  over; routing and antenna pass. signoff/pending is empty. A clean `make signoff` of 7262945 has not
+  finished yet. The attempts are in the record *ECO attempts on the routed database of run s2*.
 
 ## Release notes, 1.0
 
@@ -49,9 +49,9 @@ run s2* and *Release 1.0*):
 
 | miss | best figure in the release | what limits it |
 |---|---|---|
-| core_clk setup, func and mbist, slow corner | -0.041 ns on 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | the ECO routes the whole chip again, which moves paths near the limit by 0.04 to 0.46 ns; met since by the ECO of this commit on run x3 (+0.054 ns), not yet in a clean run |
-| slew, slow corner | 3 pins, 2.677 ns against 2.507 (u_core/_23_/A) | the repair at global-route estimates reads long nets low; cleared on run x3 by a buffer at the driver |
-| load, slow and typical corners | 5 pins at slow (351.4 fF against 300), 1 at typ (315.2 fF) | the same estimates; run x3 leaves 1 pin (319.9 fF) on a net that the full reroute lengthened |
+| core_clk setup, func and mbist, slow corner | -0.041 ns on 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | the ECO routes the whole chip again, which moves paths near the limit by 0.04 to 0.46 ns; met since by later ECOs on runs x3 (+0.054 ns) and x5 (+0.023 ns), not yet in a clean run |
+| slew, slow corner | 3 pins, 2.677 ns against 2.507 (u_core/_23_/A) | the repair at global-route estimates reads long nets low; cleared on runs x3 and x5 by a buffer at the driver |
+| load, slow and typical corners | 5 pins at slow (351.4 fF against 300), 1 at typ (315.2 fF) | the same estimates; run x3 left 1 pin (319.9 fF) on a net that the full reroute lengthened; run x5, whose buffers also take nets within 15% of their limit, none |
 
 Also open in the release: the macro clock advance (0.58 ns of the planned 1.0), the egress hold margin
 at the fast corner (+0.064 ns against run base's +0.070), and an ECO that is not incremental.
@@ -88,14 +88,14 @@ picosecond on run base and on the run of record (runs/correlation-base.txt, runs
 | size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
 | utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% placed (run base), 62.89% at the end | met (floorplan check) |
-| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.054 ns on run x3 with the ECO of this commit | open in the run of record; met on run x3 (no clean run yet) |
+| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.023 ns on run x5 with the ECO of this commit | open in the run of record; met on runs x3 and x5 (no clean run yet) |
 | hold in func, mbist and shift, every corner | no violation | +0.049 ns worst (shift, fast); func fast +0.053 ns | met |
 | shift (25 MHz) setup | no violation | +15.79 ns | met |
 | egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]); run base had +0.374 and +0.070 | met; hold margin 6 ps below run base's |
 | macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.875 ns setup (port A data out, slow), +0.053 ns hold (port A byte mask, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each (runs/correlation-record.txt) | met |
 | macro clock advance (review R6) | about 1.0 ns slow | 0.58 ns slow, 0.21 ns fast (flow) | short; macro input hold met at sign-off |
-| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; run x3: no slew pin, 1 load pin (319.9 fF) | open, pending |
+| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; run x5, with the ECO of this commit: none over | open in the run of record; met on run x5 (no clean run yet) |
 | routing rules, opens, shorts | clean | no open or short, 0 rule violations | met |
 | antenna | clean | 0 nets over | met |
 | routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
@@ -120,15 +120,12 @@ notes are doc/test.rst, doc/package.rst and doc/power.rst, and `make handoff` bu
 
 Open:
 
-- load at the slow corner, in signoff/pending: with the ECO of this commit (run x3), 1 pin over,
-  egress 0 response_data[62] at 319.9 fF against 300, an 800 um net that read 300 fF before the ECO
-  and that its full reroute lengthened. A 5% margin on the driver-buffer step (run x4) took it in with
-  123 buffers, but congested the global route, lost setup (-0.090 ns at sign-off) and left another
-  long net over (311.5 fF). In
-  the run of record and release 1.0: 5 load pins at slow and 1 at typ, and 3 slew pins.
-- core_clk setup at the slow corner in the run of record and release 1.0: -0.041 ns on one endpoint,
-  bank 3's pending_write[0] to b_addr_q[3]. Met on run x3 with the ECO of this commit (+0.054 ns),
-  which has not yet been through a clean `make signoff`.
+- load and slew, and core_clk setup at the slow corner: open in the run of record and release 1.0
+  (5 load pins at slow and 1 at typ, 3 slew pins; setup -0.041 ns on one endpoint, bank 3's
+  pending_write[0] to b_addr_q[3]). The ECO of this commit clears both on run x5 (setup +0.023 ns, no
+  pin over), which has not yet been through a clean `make signoff`. Run x3 left one load pin (319.9 fF)
+  on an 800 um net that its full reroute lengthened; run x4's margin judged every load against one
+  design-wide figure, and its 123 buffers congested the global route and lost setup.
 - the ECO is not incremental: it clears every wire and routes the chip again (32 minutes at eight
   threads, about 45 at six). Three ways of keeping the other nets' wires failed: guides cleared on
   them stopped the router on non-orthogonal wires (x1, DRT-1010, wires reordered by an extraction in
@@ -140,7 +137,7 @@ Open:
   branch is tapped at the placement estimate's depth, and the register tree comes out 0.58 ns faster
   after extraction while the branch changes by 0.14 ns. No tree for each region was built.
 - the egress hold margin at the fast corner is +0.064 ns, 6 ps below run base's +0.070 ns (run of
-  record, release 1.0 and x3 alike).
+  record, release 1.0, x3 and x5 alike).
 
 Known gaps in verification, each still to be answered by a better test:
 
