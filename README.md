@@ -137,7 +137,11 @@ Open:
   branch is tapped at the placement estimate's depth, and the register tree comes out 0.58 ns faster
   after extraction while the branch changes by 0.14 ns. No tree for each region was built.
 - the egress hold margin at the fast corner is +0.064 ns, 6 ps below run base's +0.070 ns (run of
-  record, release 1.0, x3 and x5 alike).
+  record, release 1.0, x3 and x5 alike). The margin is set by the delay chain sized by hand ahead of
+  each egress pad (flow/cts_repair.tcl); the flow leaves those pins out of its own constraints, since
+  with both corners loaded the forwarded clocks' latency mixes them, so its repairs do not move them.
+  A longer last stage would trade setup (+0.470 ns at slow on x5, against run base's +0.374) for hold;
+  it changes the layout from the clock tree on and has not been run.
 
 Known gaps in verification, each still to be answered by a better test:
 
