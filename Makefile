@@ -87,14 +87,18 @@ macro-pins:
 	python3 scripts/macro_pins.py --exceptions $(MACRO_PINS_OUT) $(SIGNOFF_TIMING) > $(MACRO_PINS_OUT)/macro_pins.txt; \
 		status=$$?; cat $(MACRO_PINS_OUT)/macro_pins.txt; exit $$status
 
-# timing ECO at the sign-off's parasitics: hold under the shift and then the functional constraints, then
-# the functional repair and the routing; reads the routed and filled database and writes 5_route.odb
+# timing ECO at the sign-off's parasitics: the egress pins of its input timed one corner at a time, hold
+# under the shift and then the functional constraints, then the functional repair and the routing; reads the routed and filled database and writes 5_route.odb
 # again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
 # was measured on (x2e), since detailed routing depends on the thread count.
 .PHONY: eco
 ECO_ORFS := $(ORFS) NUM_CORES=6
 
 eco:
+	for corner in slow fast; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_egress.tcl RUN_LOG_NAME_STEM=5_4_report_egress_$$corner \
+			REPORT_ODB=5_3_fillcell.odb REPORT_CORNER=$$corner || exit 1; \
+	done
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_extract \
 		ECO_MODE=extract ECO_INPUT=5_3_fillcell.odb ECO_SPEF=$(RESULTS)/5_4_eco_shift_before.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \

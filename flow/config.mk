@@ -85,6 +85,12 @@ export ECO_SETUP_SEQUENCE = unbuffer,sizeup,swap,buffer,clone
 # its extraction before the hold session against the one after routing; 10 of 84 grew by more than 4%),
 # and took egress 0 response_data[62] from 300 fF to 320
 export ECO_DRIVE_MARGIN = 15
+# egress pins that get one more delay cell ahead of their pad: under this hold at the fast corner (ns)
+# and over this setup at the slow one, on the routed layout's one-corner reports
+export ECO_EGRESS_HOLD = 0.15
+export ECO_EGRESS_SETUP = 1.0
+# register clock pins over this slew at the slow corner on the ECO's input get a clock buffer of their own (ns)
+export ECO_CLOCK_SLEW = 0.15
 
 # every stage
 # margins over the repair's own parasitics: from global route to extraction, setup fell by up to 0.35 ns

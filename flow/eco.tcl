@@ -188,6 +188,118 @@ proc kf_buffer_remaining { block } {
   return $count
 }
 
+# One more delay cell at the end of an egress pin's delay chain. The chains ahead of the egress pads are
+# sized alike (flow/cts_repair.tcl), but the pins' own paths differ: on the run of record's routed layout
+# the fast corner's hold ran from +0.064 ns (e_out_data[5]) to +0.449 ns, and the pins short of hold had
+# 1.7 ns and more of setup at the slow corner. The flow's constraints leave these pins out (both corners
+# loaded mix the forwarded clocks' latency), so they are read from one-corner reports of the ECO's input,
+# the routed and filled database (flow/report_egress.tcl, run by make eco). A pin under ECO_EGRESS_HOLD ns
+# of hold at the fast corner with over ECO_EGRESS_SETUP ns of setup at the slow one gets an
+# sg13g2_dlygate4sd1_1 ahead of its pad.
+proc kf_egress_report { corner } {
+  set path $::env(REPORTS_DIR)/5_3_fillcell_egress_$corner.rpt
+  if { ![file exists $path] } {
+    utl::error FLW 952 "egress report $path not found"
+  }
+  set figures {}
+  set channel [open $path]
+  gets $channel
+  gets $channel
+  while { [gets $channel line] >= 0 } {
+    if { ![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$} $line -> pin setup hold] } {
+      utl::error FLW 953 "unread line in $path: $line"
+    }
+    dict set figures $pin [list $setup $hold]
+  }
+  close $channel
+  if { [dict size $figures] != 18 } {
+    utl::error FLW 954 "$path holds [dict size $figures] egress pins, not 18"
+  }
+  return $figures
+}
+
+proc kf_egress_delay { block } {
+  set slow [kf_egress_report slow]
+  set fast [kf_egress_report fast]
+  set master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+  set count 0
+  foreach port [lsort [dict keys $fast]] {
+    set hold [lindex [dict get $fast $port] 1]
+    set setup [lindex [dict get $slow $port] 0]
+    if { $hold >= $::env(ECO_EGRESS_HOLD) || $setup <= $::env(ECO_EGRESS_SETUP) } {
+      continue
+    }
+    set pad_input ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if { [[$iterm getInst] isPad] } {
+        set pad_input [[$iterm getInst] findITerm c2p]
+      }
+    }
+    regsub -all {[^A-Za-z0-9]+} $port _ name
+    set last [$block findInst egress_delay_${name}_5]
+    if { $pad_input == "" || $last == "NULL" } {
+      utl::error FLW 955 "egress pin $port: pad or delay chain not found"
+    }
+    set net [$pad_input getNet]
+    set delay [odb::dbInst_create $block $master egress_delay_${name}_6]
+    $delay setLocation {*}[$last getLocation]
+    $delay setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block egress_delay_${name}_6_out]
+    $pad_input disconnect
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $output_net
+    $pad_input connect $output_net
+    say "eco $::mode: delay cell egress_delay_${name}_6 ahead of the $port pad (hold $hold ns at fast,\
+ setup $setup ns at slow)"
+    incr count
+  }
+  global_connect
+  foreach inst [$block getInsts] {
+    if { [string match egress_delay_* [$inst getName]] } {
+      $inst setDoNotTouch 1
+    }
+  }
+  return $count
+}
+
+# A register whose clock pin the tree left on a long upper-level branch gets a clock buffer of its own next
+# to it. The sign-off holds every register clock pin to 150 ps at the typical corner. In the run of record
+# bank 3's bist_addr_q[2] hung 350 um from a level-8 buffer among five leaf buffers, at 147.9 ps (0.180 ns
+# at the slow corner on the flow's extraction, where no other register pin reached 0.136 ns), and the
+# ECO's reroute took it to 163.8 ps (run x5). A pin over ECO_CLOCK_SLEW ns at the slow corner on the
+# ECO's input gets an sg13g2_buf_4 beside it; the typical slew has been 0.84 times the slow one.
+proc kf_clock_pin_buffers { block } {
+  set master [[ord::get_db] findMaster sg13g2_buf_4]
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if { $slew <= $::env(ECO_CLOCK_SLEW) } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] getType] != "CORE" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set name eco_clock_$count
+    set buffer [odb::dbInst_create $block $master $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $iterm connect $leaf
+    say "eco $::mode: clock buffer $name ahead of [get_full_name $pin] ([format %.3f $slew] ns at slow on\
+ [$net getName])"
+    incr count
+  }
+  global_connect
+  return $count
+}
+
 set before [snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -199,6 +311,9 @@ if { $mode in {shift hold} } {
   # has no parasitics here, only makes the fix larger. The functional constraints leave the paths into the
   # synchronizers' first stages unchecked for hold, but in shift every domain runs on core_clk, so those
   # paths get hold buffers in a session of their own.
+  if { $mode == "shift" } {
+    kf_clock_pin_buffers $block
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
   if { $mode == "hold" } {
     # Slew and load on the extraction, which every net that the shift session did not change still has:
@@ -213,6 +328,7 @@ if { $mode in {shift hold} } {
     # next to its driver, which then drives the wire
     kf_buffer_remaining $block
     set_case_analysis 0 [get_ports test_mode]
+    kf_egress_delay $block
   }
 } else {
   # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
