@@ -291,3 +291,57 @@ Worst setup fell from +0.054 ns to +0.023 ns on the same endpoint as x3's; which
 it (the 27 buffers, or the reroute that they perturbed) was not traced.
 The egress hold at the fast corner stays 6 ps below run base's +0.070 ns. A clean `make signoff` of
 7262945 was started on these grounds.
+
+The clean run of 7262945 (record *Clean sign-off run of 7262945*) repeated x5 exactly, and failed the
+sign-off's clock check, which the partial runs above had left out: bank 3 bist_addr_q[2]/CLK at 163.84 ps
+against 150 at the typical corner (147.93 ps in the run of record). ``signoff run --only clocks`` on x5
+and x7 gives the same miss (163.84 and 163.62 ps).
+
+Run x7: a delay cell ahead of the egress pads short of hold
+===========================================================
+
+The egress pins' hold at the fast corner is set by the delay chains ahead of their pads
+(flow/cts_repair.tcl), sized alike for all 18 pins, while the pins' own paths differ. On run s2's routed
+layout, timed one corner at a time (flow/report_egress.tcl), hold at fast ran from +0.064 ns
+(e_out_data[5]) to +0.449 ns (w_out_data[0]), and every pin under +0.15 ns had 1.7 ns or more of setup at
+slow; the one pin with little setup (w_out_data[0], +0.50 ns) had the most hold. x7 repeats x5 with one
+more step in the hold session: `make eco` first times the egress pins of its input one corner at a time,
+and each pin under ECO_EGRESS_HOLD = 0.15 ns of hold at fast with over ECO_EGRESS_SETUP = 1.0 ns of setup
+at slow gets an sg13g2_dlygate4sd1_1 at the end of its chain (9 pins: e_out_data[4..7], w_out_data[4..7],
+w_out_frame). Partial sign-off (parasitics, corners, slack, electrical, routing, antenna, structure,
+equiv), every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - x5
+     - x7
+   * - setup, func and mbist, slow
+     - +0.023 ns
+     - +0.014 ns (bank 3 pending_write[0] to b_addr_q[3])
+   * - hold, fast
+     - func +0.057 ns, shift +0.048 ns
+     - func +0.056 ns, shift +0.040 ns
+   * - egress outputs
+     - setup +0.470 ns at slow, hold +0.064 ns at fast
+     - setup +0.418 ns at slow (w_out_data[0]), hold +0.150 ns at fast (e_out_frame)
+   * - electrical, routing, antenna, structure, equivalence
+     - pass (structure and equivalence not run)
+     - pass
+
+Both egress margins are now above run base's (+0.374 ns setup, +0.070 ns hold). w_out_data[0], which got
+no cell, lost 52 ps of setup to the reroute.
+
+Run x8: the clock-pin buffer, from the start of the ECO
+=======================================================
+
+Commit e6223f8 adds a step to the shift session: a register clock pin over ECO_CLOCK_SLEW = 0.15 ns at
+the slow corner on the ECO's input gets an sg13g2_buf_4 beside it, on a clock net of its own. On run
+s2's routed layout bank 3 bist_addr_q[2] reads 0.180 ns there, and no other register clock pin reaches
+0.136 ns; the typical slew at sign-off has been 0.84 times that figure. x8 runs `make eco` of e6223f8 on
+run s2's routed database (all six sessions, the egress step included). The shift session put
+eco_clock_0 ahead of bist_addr_q[2]/CLK. After the full reroute the flow's extraction read setup
+-0.038 ns at slow on one endpoint, bank 3 pending_write[0] to b_addr_q[3] again (+0.014 ns in x7,
+-0.041 ns in the run of record), and hold +0.053 ns at fast. That path sits within a few tens of
+picoseconds of zero in every run, and the full reroute decides its sign.
