@@ -345,3 +345,10 @@ eco_clock_0 ahead of bist_addr_q[2]/CLK. After the full reroute the flow's extra
 -0.038 ns at slow on one endpoint, bank 3 pending_write[0] to b_addr_q[3] again (+0.014 ns in x7,
 -0.041 ns in the run of record), and hold +0.053 ns at fast. That path sits within a few tens of
 picoseconds of zero in every run, and the full reroute decides its sign.
+
+Partial sign-off of x8 (parasitics, corners, slack, electrical, routing, antenna, structure, equiv,
+clocks): clocks passed, with the worst register clock pin at 115.05 ps at typical (bank 3
+rsp_data[11]; bist_addr_q[2] no longer near the limit); electrical, routing, antenna, structure and
+equivalence passed; egress setup +0.502 ns at slow (w_out_data[0]) and hold +0.150 ns at fast
+(e_out_data[5]); hold +0.053 ns func and +0.052 ns shift at fast. Slack failed, as the flow had read it:
+-0.038 ns on bank 3 pending_write[0] to b_addr_q[3], in func and mbist.

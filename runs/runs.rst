@@ -221,6 +221,33 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not recorded
+   * - clean 7262945
+     - 7262945, clean clone, make signoff
+     - GDS, full sign-off (SIGNOFF FAIL on clock-pin slew)
+     - +0.023 (sign-off)
+     - 0
+     - +0.048 (sign-off, shift at fast)
+     - 0
+     - router 0, deck pass
+     - 1,265,813
+   * - x7
+     - x5 with the egress delay cells, on s2's routed database
+     - GDS, partial sign-off
+     - +0.014 (sign-off)
+     - 0
+     - +0.040 (sign-off, shift at fast)
+     - 0
+     - router 0
+     - not recorded
+   * - x8
+     - e6223f8's ECO (clock-pin buffer, egress cells), make eco on s2's routed database
+     - GDS
+     - -0.038 (flow)
+     - -0.038 (flow)
+     - +0.053 (flow, func at fast)
+     - 0
+     - router 0
+     - not recorded
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -230,8 +257,8 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4, s5, x2, x3, x4 and x5 in *ECO attempts on the routed database of run s2*; the run of
-record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*.
+of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x8 in *ECO attempts on the routed database of run s2*; the run of
+record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*.
 
 RTL freeze
 ==========
