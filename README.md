@@ -23,11 +23,18 @@ filled GDS and runs the sign-off command and the project's own checks.
 - **Release 1.0** (tag v1.0, commit dae6fa3, which has the flow of 1ce06c5): one `make signoff` on
   a clean clone, then `signoff run signoff/kingfisher.toml --release`: **SIGNOFF FAIL**, 29 checks
   passed, failed slack and electrical (see *Release notes*).
-- **At this commit** the ECO is newer (7262945): its driver-buffer step also takes nets within 15%
-  of their driver's own load or slew limit. On run s2's routed layout (run x5, partial sign-off) it
-  meets setup (+0.023 ns) and hold (+0.048 ns, shift at fast) in every mode, with no slew or load pin
-  over; routing and antenna pass. signoff/pending is empty. A clean `make signoff` of 7262945 has not
-  finished yet. The attempts are in the record *ECO attempts on the routed database of run s2*.
+- **Clean run of 7262945** (record *Clean sign-off run of 7262945*): one uninterrupted
+  `SIGNOFF_RECORD=1 make signoff` on a clean clone, **SIGNOFF FAIL** with 29 checks passed and one
+  failed, clocks: the clock-pin slew of bank 3 bist_addr_q[2] at the typical corner, 163.84 ps against
+  150 (147.93 ps in the run of record). Slack (+0.023 ns setup, +0.048 ns hold) and electrical (no pin
+  over) passed there, as did DRC, LVS, routing, antenna, grid, IR and the rest. Its final DEF equals run
+  x5's byte for byte. Not taken as the run of record, since its verdict is FAIL.
+- **At this commit** the ECO (e6223f8) also gives a register clock pin over 0.15 ns at slow a clock
+  buffer of its own, and adds a delay cell ahead of each egress pad short of hold. On run s2's routed
+  layout (run x8, `make eco`, partial sign-off with clocks): clocks pass (worst clock pin 115 ps),
+  electrical, routing, antenna, structure and equivalence pass, egress setup +0.502 ns and hold
+  +0.150 ns; setup fails by 0.038 ns on bank 3 pending_write[0] to b_addr_q[3], the row in
+  signoff/pending. The attempts are in the record *ECO attempts on the routed database of run s2*.
 
 ## Release notes, 1.0
 
@@ -49,7 +56,7 @@ run s2* and *Release 1.0*):
 
 | miss | best figure in the release | what limits it |
 |---|---|---|
-| core_clk setup, func and mbist, slow corner | -0.041 ns on 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | the ECO routes the whole chip again, which moves paths near the limit by 0.04 to 0.46 ns; met since by later ECOs on runs x3 (+0.054 ns) and x5 (+0.023 ns), not yet in a clean run |
+| core_clk setup, func and mbist, slow corner | -0.041 ns on 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]) | the ECO routes the whole chip again, which moves paths near the limit by 0.04 to 0.46 ns; met since in the clean run of 7262945 (+0.023 ns) and on runs x3 and x7, missed again on run x8 (-0.038 ns): the full reroute decides its sign |
 | slew, slow corner | 3 pins, 2.677 ns against 2.507 (u_core/_23_/A) | the repair at global-route estimates reads long nets low; cleared on runs x3 and x5 by a buffer at the driver |
 | load, slow and typical corners | 5 pins at slow (351.4 fF against 300), 1 at typ (315.2 fF) | the same estimates; run x3 left 1 pin (319.9 fF) on a net that the full reroute lengthened; run x5, whose buffers also take nets within 15% of their limit, none |
 
@@ -88,14 +95,15 @@ picosecond on run base and on the run of record (runs/correlation-base.txt, runs
 | size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
 | utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% placed (run base), 62.89% at the end | met (floorplan check) |
-| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.023 ns on run x5 with the ECO of this commit | open in the run of record; met on runs x3 and x5 (no clean run yet) |
+| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.023 ns in the clean run of 7262945; -0.038 ns on run x8 with the ECO of this commit, the same path | open, pending |
 | hold in func, mbist and shift, every corner | no violation | +0.049 ns worst (shift, fast); func fast +0.053 ns | met |
 | shift (25 MHz) setup | no violation | +15.79 ns | met |
-| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]); run base had +0.374 and +0.070 | met; hold margin 6 ps below run base's |
+| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]) in the run of record and the clean run of 7262945; +0.502 and +0.150 ns on run x8 with the ECO of this commit; run base had +0.374 and +0.070 | met; both margins above run base's on x8 (no clean run yet) |
 | macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.875 ns setup (port A data out, slow), +0.053 ns hold (port A byte mask, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each (runs/correlation-record.txt) | met |
 | macro clock advance (review R6) | about 1.0 ns slow | 0.58 ns slow, 0.21 ns fast (flow) | short; macro input hold met at sign-off |
-| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; run x5, with the ECO of this commit: none over | open in the run of record; met on run x5 (no clean run yet) |
+| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; none over in the clean run of 7262945 and on run x8 | open in the run of record; met in the clean run of 7262945 |
+| clock-pin slew at the typical corner | at most 150 ps | 147.93 ps in the run of record; 163.84 ps in the clean run of 7262945 (bank 3 bist_addr_q[2]); 115.05 ps on run x8 with the ECO of this commit | failed in the clean run of 7262945; met on x8 (no clean run yet) |
 | routing rules, opens, shorts | clean | no open or short, 0 rule violations | met |
 | antenna | clean | 0 nets over | met |
 | routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
@@ -120,12 +128,16 @@ notes are doc/test.rst, doc/package.rst and doc/power.rst, and `make handoff` bu
 
 Open:
 
-- load and slew, and core_clk setup at the slow corner: open in the run of record and release 1.0
-  (5 load pins at slow and 1 at typ, 3 slew pins; setup -0.041 ns on one endpoint, bank 3's
-  pending_write[0] to b_addr_q[3]). The ECO of this commit clears both on run x5 (setup +0.023 ns, no
-  pin over), which has not yet been through a clean `make signoff`. Run x3 left one load pin (319.9 fF)
-  on an 800 um net that its full reroute lengthened; run x4's margin judged every load against one
-  design-wide figure, and its 123 buffers congested the global route and lost setup.
+- core_clk setup at the slow corner, in signoff/pending: bank 3's pending_write[0] to b_addr_q[3]
+  lies within a few tens of picoseconds of zero in every run, and the ECO's full reroute decides its
+  sign: -0.041 ns in the run of record, +0.023 ns in the clean run of 7262945 (whose worst path is
+  another), +0.014 ns on x7, -0.038 ns on x8 with the ECO of this commit. A sizing-only repair on the
+  extraction ahead of the reroute (run x9) took the worst setup there from -0.165 ns to +0.089 ns,
+  and after the reroute the flow read -0.088 ns, so it was not kept. What limits it is the full reroute (below).
+- load and slew: open in the run of record and release 1.0 (5 load pins at slow and 1 at typ, 3 slew
+  pins); none over in the clean run of 7262945 and on x8.
+- clock-pin slew: failed in the clean run of 7262945 (163.84 ps against 150); the ECO of this commit
+  buffers that pin (x8: 115.05 ps worst), not yet in a clean run.
 - the ECO is not incremental: it clears every wire and routes the chip again (32 minutes at eight
   threads, about 45 at six). Three ways of keeping the other nets' wires failed: guides cleared on
   them stopped the router on non-orthogonal wires (x1, DRT-1010, wires reordered by an extraction in
@@ -136,12 +148,11 @@ Open:
 - the macro clock advance reaches 0.58 ns of the 1.0 ns planned; macro input hold is met anyway. The
   branch is tapped at the placement estimate's depth, and the register tree comes out 0.58 ns faster
   after extraction while the branch changes by 0.14 ns. No tree for each region was built.
-- the egress hold margin at the fast corner is +0.064 ns, 6 ps below run base's +0.070 ns (run of
-  record, release 1.0, x3 and x5 alike). The margin is set by the delay chain sized by hand ahead of
-  each egress pad (flow/cts_repair.tcl); the flow leaves those pins out of its own constraints, since
-  with both corners loaded the forwarded clocks' latency mixes them, so its repairs do not move them.
-  A longer last stage would trade setup (+0.470 ns at slow on x5, against run base's +0.374) for hold;
-  it changes the layout from the clock tree on and has not been run.
+- the egress hold margin at the fast corner: +0.064 ns in the run of record and the clean run of
+  7262945, 6 ps below run base's +0.070 ns. The ECO of this commit adds a delay cell ahead of each
+  egress pad under 0.15 ns of hold with over 1.0 ns of setup (9 pins); x8 reads +0.150 ns hold and
+  +0.502 ns setup, not yet in a clean run. The flow leaves these pins out of its own constraints (with
+  both corners loaded the forwarded clocks' latency mixes them), so the step reads one-corner reports.
 
 Known gaps in verification, each still to be answered by a better test:
 
