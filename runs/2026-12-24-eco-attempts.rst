@@ -352,3 +352,24 @@ rsp_data[11]; bist_addr_q[2] no longer near the limit); electrical, routing, ant
 equivalence passed; egress setup +0.502 ns at slow (w_out_data[0]) and hold +0.150 ns at fast
 (e_out_data[5]); hold +0.053 ns func and +0.052 ns shift at fast. Slack failed, as the flow had read it:
 -0.038 ns on bank 3 pending_write[0] to b_addr_q[3], in func and mbist.
+
+Run x9: setup by sizing on the extraction, ahead of the reroute
+===============================================================
+
+x9 repeats x8's hold and functional sessions from x8's shift database, with one more step at the end of
+the hold session: ``repair_timing -setup -setup_margin 0.1 -sequence "sizeup,swap"`` on the extraction,
+where the flow's figures have matched the sign-off's, and where sizing keeps every net's extracted
+wires. It resized 2 instances up and took the worst setup there from -0.165 ns (5 endpoints) to
++0.089 ns (bank 4 b_addr_q[4]); the functional session started at +0.112 ns. After the full reroute the
+flow read -0.088 ns, and the partial sign-off (parasitics, corners, slack, electrical, routing,
+antenna, structure, equiv, clocks) agreed: setup -0.0878 ns on bank 3 pending_write[0] to
+b_addr_q[3] in func and mbist, every other check passed. The step was not kept (its change is not in
+the committed flow).
+
+So that path has now been missed by three kinds of repair: the functional session's setup repair at
+global-route estimates with a margin (run of record, x8), driver buffers that change what the reroute
+does around it (x5, x7: met by +0.023 and +0.014 ns, by chance of the reroute), and sizing on the
+extraction ahead of the reroute (x9). Each time the full reroute moves it by up to 0.2 ns; what limits
+it is the ECO's full reroute, whose incremental form failed three times (x1, s4, x2). The path's
+structure (the record of the run of record names a 216 fF load on the pending_write[0] flop and a
+1.1 ns hold delay cell on the D input) has not been changed yet.

@@ -241,10 +241,19 @@ tree and routing exist. Cell area excludes filler cells.
      - not recorded
    * - x8
      - e6223f8's ECO (clock-pin buffer, egress cells), make eco on s2's routed database
-     - GDS
-     - -0.038 (flow)
+     - GDS, partial sign-off
+     - -0.038 (sign-off)
      - -0.038 (flow)
      - +0.053 (flow, func at fast)
+     - 0
+     - router 0
+     - not recorded
+   * - x9
+     - x8 with sizing on the extraction in the hold session (not kept)
+     - GDS, partial sign-off
+     - -0.088 (sign-off)
+     - -0.088 (flow)
+     - +0.055 (flow, func at fast)
      - 0
      - router 0
      - not recorded
@@ -257,7 +266,7 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x8 in *ECO attempts on the routed database of run s2*; the run of
+of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x9 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*.
 
 RTL freeze
