@@ -89,6 +89,11 @@ export ECO_DRIVE_MARGIN = 15
 # and over this setup at the slow one, on the routed layout's one-corner reports
 export ECO_EGRESS_HOLD = 0.15
 export ECO_EGRESS_SETUP = 1.0
+# endpoints under this setup at the slow corner on the ECO's extraction get the setup guard (ns): the
+# full reroute has moved one path by up to 0.13 ns between runs with the same cells on it (runs x8, x9);
+# the guard's changes keep hold through each changed cell at ECO_GUARD_HOLD ns or more
+export ECO_SETUP_GUARD = 0.25
+export ECO_GUARD_HOLD = 0.15
 # register clock pins over this slew at the slow corner on the ECO's input get a clock buffer of their own (ns)
 export ECO_CLOCK_SLEW = 0.15
 

@@ -1,8 +1,8 @@
 # timing ECO on the routed database at the sign-off's parasitics, in sessions:
 #   ECO_MODE=extract  extraction of ECO_INPUT into ECO_SPEF, for the session that follows; nothing written
 #   ECO_MODE=shift    hold repair under the shift constraints; new cells placed, their nets left unrouted
-#   ECO_MODE=hold     the same under the functional constraints, then slew and load repair on the
-#                     extraction
+#   ECO_MODE=hold     the same under the functional constraints, then slew and load repair and the
+#                     setup guard on the extraction
 #   ECO_MODE=func     slew, load and setup repair under the functional constraints at global-route
 #                     estimates, then routing of the whole design
 # Extraction reorders the database's wires and drops the router's patches, so the repair sessions read
@@ -300,6 +300,139 @@ proc kf_clock_pin_buffers { block } {
   return $count
 }
 
+# Paths that the full reroute may tip over. After every reroute bank 3's pending_write[0] to b_addr_q[3]
+# sat within 0.09 ns of zero (run of record -0.041 ns, runs x7 +0.014, x8 -0.038, x9 -0.088), with the
+# same cells each time: the flop (sdfrbpq_1) drove 215 fF at a 1.35 ns slew, two buf_1 followed, and a
+# dlygate4sd3_1 that the flow's hold repair had put on the D input took 1.07 ns at the slow corner while
+# that endpoint kept 0.63 ns of hold at the fast one. The func session's repair works on global-route
+# estimates, which read that net low, so it never saw the path. Here, on the extraction, each endpoint
+# under ECO_SETUP_GUARD ns of setup at the slow corner gets, along its worst path: a smaller delay cell in
+# place of each hold delay cell where hold through that cell stays at ECO_GUARD_HOLD ns or more at both
+# corners, then a stronger drive for the stages with the longest delays, each kept only if it raises the
+# endpoint's slack without lowering the design's worst setup or the hold through the cell below
+# ECO_GUARD_HOLD. Only the functional constraints are loaded here; the sign-off times shift and mbist.
+proc kf_slack { scene delay args } {
+  set slacks [lmap path [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1 {*}$args] {
+    get_property $path slack
+  }]
+  if { $slacks == {} } {
+    return 1e9
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc kf_hold_through { pin } {
+  return [expr {min([kf_slack fast min -through $pin], [kf_slack slow min -through $pin])}]
+}
+
+proc kf_usable { name } {
+  if { [[ord::get_db] findMaster $name] == "NULL" } {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $name] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# an instance or pin by its full name; a path's objects do not outlive a change to the netlist, so the
+# guard keeps names
+proc kf_escaped { name } {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+# tries each master in turn on an instance and keeps the first that raises the endpoint's slack by 5 ps or
+# more and keeps the checks above; returns the master kept, or ""
+proc kf_guard_try { inst_name pin_name end_name masters } {
+  set inst [get_cells [kf_escaped $inst_name]]
+  set old [get_property $inst ref_name]
+  set slack [kf_slack slow max -to [get_pins [kf_escaped $end_name]]]
+  set worst [kf_slack slow max]
+  set hold [kf_hold_through [get_pins [kf_escaped $pin_name]]]
+  foreach master $masters {
+    replace_cell [get_cells [kf_escaped $inst_name]] $master
+    set new_slack [kf_slack slow max -to [get_pins [kf_escaped $end_name]]]
+    set new_hold [kf_hold_through [get_pins [kf_escaped $pin_name]]]
+    if { $new_slack >= $slack + 0.005 && [kf_slack slow max] >= min($worst, $new_slack) - 1e-6 \
+      && $new_hold >= min($hold, $::env(ECO_GUARD_HOLD)) } {
+      say "eco $::mode: $inst_name $old to $master: setup [format %.3f $slack] to\
+ [format %.3f $new_slack] ns at $end_name, hold through it [format %.3f $hold] to [format %.3f $new_hold] ns"
+      return $master
+    }
+  }
+  replace_cell [get_cells [kf_escaped $inst_name]] $old
+  return ""
+}
+
+proc kf_setup_guard { } {
+  set guard $::env(ECO_SETUP_GUARD)
+  set ends [lmap path [find_timing_paths -scenes slow -path_delay max -slack_max $guard \
+    -group_path_count 10000 -endpoint_path_count 1] { get_full_name [get_property $path endpoint] }]
+  set changed 0
+  foreach end_name $ends {
+    set end_pin [get_pins [kf_escaped $end_name]]
+    set path [find_timing_paths -scenes slow -path_delay max -to $end_pin -group_path_count 1]
+    set start_slack [get_property $path slack]
+    if { $start_slack >= $guard } {
+      continue
+    }
+    # each cell on the path, by name (a path's objects do not outlive a change), with its output pin and
+    # stage delay
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if { [get_property $pin direction] == "output" && $previous != "" } {
+        set inst [get_cells -of_objects $pin]
+        if { [[[sta::sta_to_db_inst $inst] getMaster] getType] == "CORE" } {
+          lappend stages [list [get_full_name $inst] [get_full_name $pin] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+    # hold delay cells first, smallest replacement first
+    foreach stage $stages {
+      lassign $stage inst pin delay
+      if { [regexp {^sg13g2_dlygate4sd([23])_1$} [get_property [get_cells [kf_escaped $inst]] ref_name] -> size] } {
+        set masters [list sg13g2_dlygate4sd1_1]
+        if { $size == 3 } {
+          lappend masters sg13g2_dlygate4sd2_1
+        }
+        if { [kf_guard_try $inst $pin $end_name $masters] != "" } {
+          incr changed
+        }
+      }
+    }
+    # then stronger drives, longest stage first, until the endpoint clears the guard
+    foreach stage [lsort -real -decreasing -index 2 $stages] {
+      if { [kf_slack slow max -to [get_pins [kf_escaped $end_name]]] >= $guard } {
+        break
+      }
+      lassign $stage inst pin delay
+      set master [get_property [get_cells [kf_escaped $inst]] ref_name]
+      if { [string match sg13g2_dlygate* $master] || ![regexp {^(.*)_([0-9]+)$} $master -> base size] } {
+        continue
+      }
+      set masters {}
+      foreach bigger {2 4 8} {
+        if { $bigger > $size && [kf_usable ${base}_$bigger] } {
+          lappend masters ${base}_$bigger
+        }
+      }
+      # the strongest that helps, so the list is tried from the top
+      if { $masters != {} && [kf_guard_try $inst $pin $end_name [lreverse $masters]] != "" } {
+        incr changed
+      }
+    }
+    say "eco $::mode: setup guard at $end_name: [format %.3f $start_slack] to\
+ [format %.3f [kf_slack slow max -to [get_pins [kf_escaped $end_name]]]] ns"
+  }
+  return $changed
+}
+
 set before [snapshot $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
@@ -328,6 +461,7 @@ if { $mode in {shift hold} } {
     # next to its driver, which then drives the wire
     kf_buffer_remaining $block
     set_case_analysis 0 [get_ports test_mode]
+    say "eco $mode: setup guard changed [kf_setup_guard] cells"
     kf_egress_delay $block
   }
 } else {
