@@ -89,10 +89,13 @@ export ECO_DRIVE_MARGIN = 15
 # and over this setup at the slow one, on the routed layout's one-corner reports
 export ECO_EGRESS_HOLD = 0.15
 export ECO_EGRESS_SETUP = 1.0
-# endpoints under this setup at the slow corner on the ECO's extraction get the setup guard (ns): the
-# full reroute has moved one path by up to 0.13 ns between runs with the same cells on it (runs x8, x9);
-# the guard's changes keep hold through each changed cell at ECO_GUARD_HOLD ns or more
-export ECO_SETUP_GUARD = 0.25
+# endpoints under this setup at the slow corner on the ECO's extraction get the setup guard (ns). From the
+# hold session's input to the routed result of run x8, the full reroute and the functional session took
+# bank 3 b_addr_q[3] from +0.296 to -0.038 ns (its pending_write[0] net from 172 to 215 fF), b_addr_q[7]
+# from +0.457 to +0.172 and bank 1 b_men_q from +0.421 to +0.139; of the endpoints under 1.5 ns, only
+# bank 2 bist_fail fell further (+1.045 to +0.119), and none at or above 0.3 ns ended under 0.1 ns. The
+# guard's changes keep hold through each changed cell at ECO_GUARD_HOLD ns or more.
+export ECO_SETUP_GUARD = 0.5
 export ECO_GUARD_HOLD = 0.15
 # register clock pins over this slew at the slow corner on the ECO's input get a clock buffer of their own (ns)
 export ECO_CLOCK_SLEW = 0.15
