@@ -373,3 +373,68 @@ extraction ahead of the reroute (x9). Each time the full reroute moves it by up 
 it is the ECO's full reroute, whose incremental form failed three times (x1, s4, x2). The path's
 structure (the record of the run of record names a 216 fF load on the pending_write[0] flop and a
 1.1 ns hold delay cell on the D input) has not been changed yet.
+
+Runs x10 and x11: the setup guard on the extraction
+===================================================
+
+The path's cells had not changed from run to run: on x8's routed layout the pending_write[0] flop
+(sg13g2_sdfrbpq_1) drove 215 fF at a 1.35 ns slew through two buf_1, and a dlygate4sd3_1 put on the
+D input by the flow's hold repair took 1.07 ns at the slow corner while the endpoint kept 0.63 ns of
+hold at the fast corner. The functional session never saw the path, since it repairs at global-route
+estimates, which read that net low. Commit fe2ef7c adds a setup guard at the end of the hold session,
+on the extraction. Each endpoint under ECO_SETUP_GUARD at the slow corner gets, along its worst path,
+two kinds of change:
+
+- a smaller delay cell in place of each hold delay cell, where hold through it stays at 0.15 ns or
+  more at the fast and slow corners;
+- then stronger drives on its longest stages.
+
+Each change is kept only if the endpoint gains 5 ps or more, the design's worst setup does not fall
+below the new figure, and hold through the cell stays at 0.15 ns or above its old figure.
+
+Tried first on x8's routed layout and its post-route extraction, the guard at 0.25 ns changed 11 cells
+in 35 s, and the worst setup went from -0.038 to +0.250 ns with hold unchanged. The delay cell swap
+alone took b_addr_q[3] to +0.437 ns, with hold through it going from 0.631 to 0.459 ns.
+
+x10 ran ``make eco`` of fe2ef7c (guard 0.25 ns) on run s2's routed layout. Its hold session changed
+7 cells and left bank 3 alone, because bank 3's path read +0.296 ns there, above the guard. It was
+stopped in the functional session.
+
+To set the guard, endpoint slacks on x8's hold-session input were compared with those on its routed
+result. The hold and functional sessions and the full reroute moved three arbiter paths down by
+about 0.3 ns:
+
+- bank 3 b_addr_q[3]: +0.296 to -0.038 ns, with its pending_write[0] net going from 172 to 215 fF;
+- bank 3 b_addr_q[7]: +0.457 to +0.172 ns;
+- bank 1 b_men_q: +0.421 to +0.139 ns.
+
+Of the 1,931 endpoints under 1.5 ns in both, only bank 2 bist_fail fell further (+1.045 to
++0.119 ns). No endpoint at or above 0.3 ns ended under 0.1 ns. Commit 19bfd30 sets the guard to
+0.5 ns.
+
+x11 ran ``make eco`` of 19bfd30 on run s2's routed layout, at the same thread counts as a clean run.
+The hold session's guard changed 40 cells, including these:
+
+- bank 3's two dlygate4sd3_1 to dlygate4sd1_1 (b_addr_q[3] +0.296 to +0.771 ns, b_addr_q[7]
+  +0.457 to +0.915 ns);
+- bank 1 _316_ to nor2_2 (b_men_q +0.421 to +0.833 ns);
+- bank 4 _304_ and fanout31046 (b_addr_q[4] -0.165 to +0.805 ns).
+
+The session ended at +0.226 ns setup and +0.052 ns hold at fast. The functional session started at
++0.556 ns on the extraction. After the full reroute, the flow read +0.033 ns setup and +0.039 ns
+hold at fast.
+
+Partial sign-off of x11 (parasitics, corners, slack, electrical, routing, antenna, structure, equiv,
+clocks; ``-j 4``): all 9 checks passed.
+
+- Setup: +0.0329 ns at slow in func and mbist.
+- Hold: +0.0386 ns func at fast; shift +0.0505 ns at fast.
+- Clocks: worst register clock pin 116.1 ps at typical.
+- Egress (flow/report_egress.tcl on the routed database): setup +0.501 ns at slow (w_out_data[0]),
+  hold +0.150 ns at fast (e_out_data[5] and e_out_frame).
+
+Bank 3's path is no longer near the limit. The worst setup path is now egress 0's slot_select[8] to
+the generator's pointer[50..59]: +0.22 ns ahead of the reroute, +0.033 ns after it. Sizing cannot
+help it, because its two slowest stages are the weakest and only sizes of their cells in the
+library: a nand3_1 driving 53 fF (0.69 ns) and a nand4_1 driving 74 fF at a 1.35 ns slew (1.16 ns).
+The guard makes no buffer, so that path keeps a thin margin.

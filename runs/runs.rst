@@ -257,6 +257,24 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not recorded
+   * - x10
+     - fe2ef7c's ECO (setup guard 0.25 ns), make eco on s2's routed database
+     - stopped in the ECO's functional session
+     - +0.223 (flow, after the hold session)
+     - 0 (flow, after the hold session)
+     - +0.052 (flow, func at fast, after the hold session)
+     - not run
+     - not run
+     - not recorded
+   * - x11
+     - 19bfd30's ECO (setup guard 0.5 ns), make eco on s2's routed database
+     - GDS, partial sign-off (9 of 9 passed)
+     - +0.033 (sign-off)
+     - 0
+     - +0.039 (sign-off, func at fast)
+     - 0
+     - router 0
+     - not recorded
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -266,7 +284,7 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x9 in *ECO attempts on the routed database of run s2*; the run of
+of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x11 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*.
 
 RTL freeze
