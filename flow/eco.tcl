@@ -137,7 +137,10 @@ proc kf_electrical_violators { } {
 }
 
 # A buffer next to the driver of every signal net of standard cells that is still over a slew or load
-# limit. Nets at pads and macros are left to the repair (their limits there are the sign-off's own).
+# limit, the SRAM macros' input pins included: repair_design leaves a macro input over the macro's own
+# limit (in the clean run of 19bfd30, bank 1's A_BIST_EN and B_BIST_EN at 1.13 ns against 1.0 and
+# A_BIST_ADDR[1] and B_BIST_ADDR[1] at 0.61 ns against 0.595, on the ECO's input and after the repair
+# alike). Nets at pads are left to the repair, and so are nets that a macro drives.
 proc kf_buffer_remaining { block } {
   set nets {}
   foreach name [kf_electrical_violators] {
@@ -164,7 +167,7 @@ proc kf_buffer_remaining { block } {
     set driver ""
     foreach iterm [$db_net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { [$master getType] != "CORE" } {
+      if { [$master getType] != "CORE" && ([$master getType] != "BLOCK" || [$iterm isOutputSignal]) } {
         set standard 0
       }
       if { [$iterm isOutputSignal] } {
