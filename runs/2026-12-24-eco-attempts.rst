@@ -438,3 +438,33 @@ the generator's pointer[50..59]: +0.22 ns ahead of the reroute, +0.033 ns after 
 help it, because its two slowest stages are the weakest and only sizes of their cells in the
 library: a nand3_1 driving 53 fF (0.69 ns) and a nand4_1 driving 74 fF at a 1.35 ns slew (1.16 ns).
 The guard makes no buffer, so that path keeps a thin margin.
+
+Run x12: driver buffers on nets into the SRAM macros
+====================================================
+
+The clean run of 19bfd30 failed electrical on four of bank 1's SRAM input pins at slow:
+
+- A_BIST_EN and B_BIST_EN at 1.132 ns against the macro's 1.0 ns, on one net from a buf_2;
+- A_BIST_ADDR[1] and B_BIST_ADDR[1] at 0.629 ns against 0.595 ns.
+
+On the ECO's input (that run's routed layout and its extraction), a probe read the same pins at
+1.127 and 0.611 ns, and bank 0 A_MEN at 0.767 ns against 0.595. repair_design, with the hold
+session's margins, left all five over. The ECO's own driver buffers skipped every net with a
+non-standard cell on it. They now also take nets whose loads include an SRAM input pin, when the
+driver is a standard cell. Nets at pads, and nets that a macro drives, are still left to the repair.
+
+x12 ran ``make eco`` with that change on the clean run's routed layout (its 5_3_fillcell.odb and the
+stages before it). The hold session put driver buffers on bank 0's a_men and on both of bank 1's nets
+(26 buffers in all), and the setup guard changed 43 cells. After the full reroute the flow read
++0.042 ns setup and +0.052 ns hold at fast.
+
+Partial sign-off of x12 (parasitics, corners, slack, electrical, clocks; ``-j 6``): all 5 checks
+passed.
+
+- Electrical: no pin over at any corner.
+- Setup: +0.0422 ns at slow.
+- Hold: +0.0520 ns (shift, fast).
+- Clocks: worst register clock pin 113.9 ps.
+- Egress (flow/report_egress.tcl): setup +0.804 ns at slow, hold +0.154 ns at fast.
+
+Routing, antenna, DRC, LVS and the other checks were not run on x12.

@@ -275,6 +275,24 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not recorded
+   * - clean 19bfd30
+     - 19bfd30, clean clone, make signoff
+     - GDS, full sign-off (SIGNOFF FAIL on 4 SRAM input slews)
+     - +0.029 (sign-off)
+     - 0
+     - +0.046 (sign-off, shift at fast)
+     - 0
+     - router 0, deck pass
+     - 1,266,486
+   * - x12
+     - the macro-input driver buffers on the clean run of 19bfd30's routed database
+     - GDS, partial sign-off (5 of 5 passed)
+     - +0.042 (sign-off)
+     - 0
+     - +0.052 (sign-off, shift at fast)
+     - not run
+     - not run
+     - not recorded
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -284,8 +302,8 @@ the sign-off figures of base are in the README and signoff/pending.
 The placement runs are described in the record *First placement of the full chip*, and the routed
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
-of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x11 in *ECO attempts on the routed database of run s2*; the run of
-record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*.
+of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
+record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*.
 
 RTL freeze
 ==========

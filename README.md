@@ -29,17 +29,31 @@ filled GDS and runs the sign-off command and the project's own checks.
   150 (147.93 ps in the run of record). Slack (+0.023 ns setup, +0.048 ns hold) and electrical (no pin
   over) passed there, as did DRC, LVS, routing, antenna, grid, IR and the rest. Its final DEF equals run
   x5's byte for byte. Not taken as the run of record, since its verdict is FAIL.
+- **Clean run of 19bfd30** (record *Clean sign-off run of 19bfd30*): one uninterrupted
+  `SIGNOFF_RECORD=1 make signoff` on a clean clone, with signoff/pending empty. **SIGNOFF FAIL**: 29
+  checks passed, and one failed, electrical. Four SRAM input pins of bank 1 were over the macro's slew
+  limit at slow: A_BIST_EN and B_BIST_EN at 1.132 ns against 1.0, and A_BIST_ADDR[1] and
+  B_BIST_ADDR[1] at 0.629 ns against 0.595. Slack passed (+0.029 ns setup, +0.046 ns hold), and so did
+  clocks (worst pin 114.5 ps), DRC, LVS, routing, antenna, grid, IR (1.178%) and the rest. Egress
+  setup was +0.808 ns and hold +0.154 ns. Bank 3's path no longer limits setup. Its clock tree stage
+  tapped the macro branch differently from run s2, so its layout is not x11's (see *Known gaps*). Not
+  taken as the run of record, since its verdict is FAIL; the release run was not started.
 - **At this commit** the ECO also gives a register clock pin over 0.15 ns at slow a clock buffer of its
-  own (e6223f8), adds a delay cell ahead of each egress pad short of hold (e6223f8), and runs a setup
-  guard on the extraction (fe2ef7c, 19bfd30). The guard works on each endpoint under 0.5 ns at slow:
-  it swaps hold delay cells for smaller ones where hold allows, then gives its longest stages a
-  stronger drive. signoff/pending is empty. On run s2's routed layout (run x11, `make eco`, partial
-  sign-off of parasitics, corners, slack, electrical, routing, antenna, structure, equivalence and
-  clocks): all 9 checks passed, with setup +0.033 ns at slow, hold +0.039 ns at fast, worst clock pin
-  116.1 ps, and egress setup +0.501 ns and hold +0.150 ns. Bank 3's path went from -0.038 ns (x8) to
-  well clear of the limit: +0.771 ns ahead of the reroute, after its 1.07 ns hold delay cell gave way
-  to a smaller one. x11 is not a clean run. The attempts are in the record *ECO attempts on the routed
-  database of run s2*.
+  own (e6223f8), and adds a delay cell ahead of each egress pad short of hold (e6223f8). It runs a
+  setup guard on the extraction (fe2ef7c, 19bfd30): for each endpoint under 0.5 ns at slow, hold delay
+  cells are swapped for smaller ones where hold allows, then the longest stages get a stronger drive.
+  Its driver buffers now also go on nets into the SRAM macros' input pins, which the clean run of
+  19bfd30 failed on. signoff/pending is empty. Runs of this ECO from an existing routed layout (`make
+  eco`, partial sign-off):
+  - x11, on run s2's layout: all 9 checks passed (parasitics, corners, slack, electrical, routing,
+    antenna, structure, equivalence, clocks). Setup +0.033 ns, hold +0.039 ns, worst clock pin
+    116.1 ps, egress +0.501/+0.150 ns. That was before the macro-input buffers.
+  - x12, on the clean run of 19bfd30's layout, with them: all 5 checks passed (parasitics, corners,
+    slack, electrical, clocks). No pin over, setup +0.042 ns, hold +0.052 ns, worst clock pin
+    113.9 ps, egress +0.804/+0.154 ns.
+
+  Neither is a clean run, and no clean run of this commit has been made. The attempts are in the
+  record *ECO attempts on the routed database of run s2*.
 
 ## Release notes, 1.0
 
@@ -100,15 +114,15 @@ picosecond on run base and on the run of record (runs/correlation-base.txt, runs
 | size, logic cells (planned about 31,000, ceiling 62,000) | at most 62,000 | 57,808 | met, far above the estimate |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
 | utilization of the area left by macros, halos and keep-out, placed | 53% | 53.64% placed (run base), 62.89% at the end | met (floorplan check) |
-| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.023 ns in the clean run of 7262945; +0.033 ns on run x11 with the ECO of this commit (egress 0 slot_select[8] to pointer[51]) | open in the run of record; met on x11 (no clean run yet) |
+| core_clk setup at 140 MHz, func and mbist, slow corner | no violation | -0.041 ns, 1 of 18,936 endpoints (bank 3 pending_write[0] to b_addr_q[3]); +0.023 ns in the clean run of 7262945; +0.033 ns on run x11 (egress 0 slot_select[8] to pointer[51]); +0.029 ns in the clean run of 19bfd30; +0.042 ns on run x12 with the ECO of this commit | open in the run of record; met in the clean runs of 7262945 and 19bfd30 |
 | hold in func, mbist and shift, every corner | no violation | +0.049 ns worst (shift, fast); func fast +0.053 ns | met |
 | shift (25 MHz) setup | no violation | +15.79 ns | met |
-| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]) in the run of record and the clean run of 7262945; +0.501 and +0.150 ns on run x11 with the ECO of this commit; run base had +0.374 and +0.070 | met; both margins above run base's on x11 (no clean run yet) |
+| egress outputs against the forwarded clock (review R9) | setup 5.8 ns, hold 1.0 ns budgets | +0.502 ns setup slow (w_out_data[0]), +0.064 ns hold fast (e_out_data[5]) in the run of record and the clean run of 7262945; +0.501 and +0.150 ns on run x11; +0.808 and +0.154 ns in the clean run of 19bfd30; run base had +0.374 and +0.070 | met; both margins above run base's in the clean run of 19bfd30 |
 | macro pins, every group, func and mbist, every corner | no violation, no exception | worst +0.875 ns setup (port A data out, slow), +0.053 ns hold (port A byte mask, fast); 2,568 functional pin checks equal with and without exceptions (runs/macro-pins-record.txt) | met |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each (runs/correlation-record.txt) | met |
 | macro clock advance (review R6) | about 1.0 ns slow | 0.58 ns slow, 0.21 ns fast (flow) | short; macro input hold met at sign-off |
-| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; none over in the clean run of 7262945 and on runs x8 and x11 | open in the run of record; met in the clean run of 7262945 |
-| clock-pin slew at the typical corner | at most 150 ps | 147.93 ps in the run of record; 163.84 ps in the clean run of 7262945 (bank 3 bist_addr_q[2]); 115.05 ps on run x8, 116.1 ps on run x11 with the ECO of this commit | failed in the clean run of 7262945; met on x8 and x11 (no clean run yet) |
+| slew and load (electrical) | Liberty limits | 3 slew pins (worst 2.677 ns against 2.507) and 5 load pins (worst 351 fF against 300) over at slow, 1 load pin at typ; none over in the clean run of 7262945 and on runs x8 and x11; 4 SRAM input pins of bank 1 over their slew limit in the clean run of 19bfd30 (worst A_BIST_EN 1.132 ns against 1.0); none over on run x12 with the ECO of this commit | open in the run of record; failed in the clean run of 19bfd30; met on x12 (no clean run yet) |
+| clock-pin slew at the typical corner | at most 150 ps | 147.93 ps in the run of record; 163.84 ps in the clean run of 7262945 (bank 3 bist_addr_q[2]); 115.05 ps on run x8, 116.1 ps on run x11; 114.5 ps in the clean run of 19bfd30 | failed in the clean run of 7262945; met in the clean run of 19bfd30 |
 | routing rules, opens, shorts | clean | no open or short, 0 rule violations | met |
 | antenna | clean | 0 nets over | met |
 | routing: no signal net above Metal5 | Metal5 | no signal wire above Metal5 | met (own check) |
@@ -139,12 +153,15 @@ Open:
   which used sizing-only repair ahead of the reroute. The full reroute took it down by 0.33 ns. The
   ECO's setup guard (19bfd30) swaps its 1.07 ns hold delay cell for a dlygate4sd1_1. On x11 it cleared
   with the rest: worst setup +0.033 ns, on egress 0 slot_select[8] to pointer[51], whose two slowest
-  stages (a nand3_1 and a nand4_1 on long nets) have no larger size to take. Not yet shown in a clean
-  run.
+  stages (a nand3_1 and a nand4_1 on long nets) have no larger size to take. In the clean run of
+  19bfd30, setup was met at +0.029 ns.
 - load and slew: open in the run of record and release 1.0 (5 load pins at slow and 1 at typ, 3 slew
-  pins); none over in the clean run of 7262945 and on x8 and x11.
-- clock-pin slew: failed in the clean run of 7262945 (163.84 ps against 150); the ECO of this commit
-  buffers that pin (x8: 115.05 ps worst; x11: 116.1 ps), not yet in a clean run.
+  pins); none over in the clean run of 7262945 and on x8 and x11. The clean run of 19bfd30 failed on 4
+  SRAM input pins of bank 1 (A/B_BIST_EN 1.132 ns against 1.0, A/B_BIST_ADDR[1] 0.629 ns against
+  0.595), which repair_design leaves over and which the ECO's driver buffers skipped. The ECO of this
+  commit buffers those nets too (x12: none over), not yet in a clean run.
+- clock-pin slew: failed in the clean run of 7262945 (163.84 ps against 150); the ECO buffers that pin
+  since e6223f8 (clean run of 19bfd30: 114.5 ps worst, met).
 - the ECO is not incremental: it clears every wire and routes the chip again (32 minutes at eight
   threads, about 45 at six). Three ways of keeping the other nets' wires failed: guides cleared on
   them stopped the router on non-orthogonal wires (x1, DRT-1010, wires reordered by an extraction in
@@ -157,8 +174,8 @@ Open:
   after extraction while the branch changes by 0.14 ns. No tree for each region was built.
 - the egress hold margin at the fast corner: +0.064 ns in the run of record and the clean run of
   7262945, 6 ps below run base's +0.070 ns. The ECO of this commit adds a delay cell ahead of each
-  egress pad under 0.15 ns of hold with over 1.0 ns of setup (9 pins); x8 reads +0.150 ns hold and
-  +0.502 ns setup, not yet in a clean run. The flow leaves these pins out of its own constraints (with
+  egress pad under 0.15 ns of hold with over 1.0 ns of setup (9 pins); the clean run of 19bfd30
+  reads +0.154 ns hold and +0.808 ns setup. The flow leaves these pins out of its own constraints (with
   both corners loaded the forwarded clocks' latency mixes them), so the step reads one-corner reports.
 
 Known gaps in verification, each still to be answered by a better test:
@@ -172,6 +189,11 @@ Known gaps in verification, each still to be answered by a better test:
   shared fault runs were checked against single-fault runs on 424 of the 2,568 faults.
 - BIST and workload power come from zero-delay activity, so glitch power is left out.
 - The clock_gate wrapper is unused: the design has no clock gates.
+- The clock tree stage is not deterministic at a fixed thread count. From one placement database,
+  flow/cts_repair.tcl tapped the macro clock branch at 0.268 ns in four runs, and at 0.293 and
+  0.305 ns in two runs on a loaded machine (the clean run of 19bfd30 and a repeat; record *Clean
+  sign-off run of 19bfd30*). A variant run from another run's layout therefore predicts a clean run
+  only when the clean run's tree comes out the same. The cause has not been found.
 - The ECO's setup guard judges hold through the cells that it changes under the functional constraints
   alone, at the slow and fast corners; shift and mbist hold, and the typical corner, are left to the
   sign-off (x11: shift +0.0505 ns at fast). It only resizes cells, and it makes no buffer.
