@@ -101,6 +101,21 @@ and record (the run wrote runs/signoff.csv).
        goals)
      - pass
 
+Own checks
+==========
+
+All 10 of the project's own checks that ``make signoff`` runs after the sign-off passed on this build:
+
+- floorplan and routed layers;
+- scan chains and scan shift;
+- correlation and macro pins;
+- the RAM-sequential test: 1,770 of 2,568 stuck-at faults detected, 798 redundant, 0 others;
+- four-state reset;
+- BIST power, with the IR drop at the BIST run's 158.0 mW: 1.967% VDD and 1.617% VSS, limit 3%;
+- the hand-off views.
+
+``make signoff`` exited 2, since the sign-off failed.
+
 The electrical miss is answered in the next commit. The ECO's driver buffers now also go on nets whose
 loads include an SRAM input pin, where the driver is a standard cell. That change was tried on this
 run's own layout as run x12; see *ECO attempts on the routed database of run s2*.
