@@ -12,11 +12,12 @@ Because the BIST keeps twelve macro ports busy in every cycle while the workload
 Method
 ======
 
-The figures below come from ``make power-bist`` (scripts/power_bist.py) on the final database of run
-base and its extracted parasitics (6_final.spef). The final netlist is simulated at gate level without
+The figures below come from ``make power-bist`` (scripts/power_bist.py) on the final database of the
+run of record (the clean run of 8b44aaa, which is release 1.0) and its extracted parasitics
+(6_final.spef). The final netlist is simulated at gate level without
 delays, with cell models made from the typical Liberty functions, under the bench runs test=workload
 and test=bist. Power is computed by OpenROAD at the typical corner (1.20 V, 25 C) from the activity of
-a window of each run, in which 261,722 pins took their activity from the simulation and 518 had it
+a window of each run, in which 263,490 pins took their activity from the simulation and 452 had it
 propagated.
 
 .. list-table::
@@ -47,14 +48,14 @@ which is drawn from IOVDD.
      - workload
      - BIST
    * - sequential
-     - 52.25
-     - 54.26
+     - 52.22
+     - 54.22
    * - combinational
-     - 8.91
-     - 9.52
+     - 9.01
+     - 9.65
    * - clock
-     - 64.07
-     - 64.07
+     - 64.20
+     - 64.21
    * - macro
      - 8.58
      - 26.53
@@ -62,17 +63,17 @@ which is drawn from IOVDD.
      - 56.73
      - 20.81
    * - total
-     - 190.54
-     - 175.19
+     - 190.73
+     - 175.41
    * - core (total less pads)
-     - 133.81
-     - 154.38
+     - 134.01
+     - 154.60
 
 The BIST run's core power is 1.154 times the workload's. Of the 20.6 mW between them, 17.9 mW is in
 the macros. The IR drop is therefore taken at the BIST run's power.
 
 The sign-off's own power check, on the whole of test=workload (915 us, bring-up included) with the
-sign-off's extraction, reads 170.9 mW in total and 44.0 mW in the pads, so 127.0 mW in the core. The
+sign-off's extraction, reads 171.1 mW in total and 44.0 mW in the pads, so 127.2 mW in the core. The
 specification sets no bound on power, and the two workload figures come from different windows.
 
 IR drop
@@ -80,8 +81,8 @@ IR drop
 
 The static drop is computed by OpenROAD's grid analysis with the BIST run's activity, a source at the
 inner edge of each of the four VDD or VSS pads, and the outputs unloaded, so that the board load stays
-out of the core rails. The grid then carries 158.3 mW, the BIST run's core power and 3.9 mW of the
-pads' own.
+out of the core rails. The grid then carries 158.0 mW, against the BIST run's core power of
+154.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -93,24 +94,26 @@ pads' own.
      - average
      - limit
    * - VDD
-     - 31.46 mV
-     - 2.62%
+     - 23.60 mV
+     - 1.967%
      - 15.4 mV
      - 36 mV, 3%
    * - VSS
-     - 14.41 mV
-     - 1.20%
+     - 19.40 mV
+     - 1.617%
      - 9.9 mV
      - 36 mV, 3%
 
-The worst VDD node is at a clock buffer of the core_clk tree at (892, 1845) um, west of the upper macro
-pair. The worst drops are read from the node voltages, and the tool's own summary rounds them to
-3.15e-2 V and 1.44e-2 V, which scripts/power_bist.py prints as 2.625% and 1.200%.
+The worst VDD node is on a filler cell's Metal1 rail at (894, 1928) um and the worst VSS node at (859,
+2000) um, both in the north-west quarter of the core. The worst drops are read from the node
+voltages (VDD.voltage.csv and VSS.voltage.csv of the run); the tool's own summary rounds them to
+2.36e-2 V and 1.94e-2 V. The sign-off's own IR check on the same database, at its workload and fed at
+the same pads, reads 1.178% (14.1 mV) on VDD and 0.922% on VSS.
 
-.. figure:: ../runs/ir-bist-base.png
-   :alt: static IR drop of VDD and VSS at the BIST run's power, run base
+.. figure:: ../runs/ir-bist-record.png
+   :alt: static IR drop of VDD and VSS at the BIST run's power, run of record
 
-   Static drop of VDD (left) and rise of VSS (right) at the BIST run's power, run base, on one scale
+   Static drop of VDD (left) and rise of VSS (right) at the BIST run's power, run of record, on one scale
    from 0 to the 36 mV limit. Each square is the worst node in 10 um, grey has no node (macros,
    keep-out, pad ring), and the white squares are the supply pad sources. Made by ``make ir-map
    IR_MAP_DATA=build/power`` (scripts/ir_map.py) from the node voltages of the power run.
@@ -118,12 +121,8 @@ pair. The worst drops are read from the node voltages, and the tool's own summar
 Limits of these figures
 =======================
 
-* On the sign-off run of record (commit 5cbf6e8) the sign-off's own IR check ran, fed over the four
-  pin shapes of each rail at the core supply pads, and read 1.178% on VDD and 0.923% on VSS at its
-  workload; ``make power-bist`` on that database read 154.6 mW for the BIST run against 134.0 mW, and
-  a drop of 2.217% on VDD and 1.875% on VSS. The figures below and the map are from run base.
-* The sign-off's own IR check could not run on run base. The supply pins of the 156 scan-input and
-  egress delay cells were on no net, so it could not count their current, and it stands open in the
-  sign-off. The same open pins leave those cells' current out of the drop above.
+* Run base, before the delay cells' supply pins were connected, read 31.46 mV (2.62%) on VDD and
+  14.41 mV (1.20%) on VSS here; the sign-off's own IR check could not run on it. Those open pins had
+  left the current of the 156 scan-input and egress delay cells out.
 * The activity comes from simulation without delays, so glitch power is left out.
 * The grid analysis is static and at the typical corner. The parasitics are the flow's extraction.

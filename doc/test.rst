@@ -113,7 +113,7 @@ In that run bist_fail stayed low, BIST read 0x00000002 and EVENT_LATCH bit 4 was
 checks. The run test=bist_fault plants a coupling fault between neighbouring words in each macro in
 turn. Every one of the six runs took 2,577 cycles, raised bist_fail and read 0x00000006 with the bit
 of that macro alone, and a clear brought the register back to 0. The gate-level simulation of the
-final netlist by ``make power-bist`` on run base counts the same 2,577 cycles.
+final netlist by ``make power-bist`` on run base and on the run of record counts the same 2,577 cycles.
 
 Scan
 ====
@@ -372,18 +372,18 @@ the traced order. The comment lines at its head give each chain's pins and count
      - whether the scan data reaches this element inverted from the scan input (no for every element
        of this database)
 
-Status on run base
-------------------
+Status on the run of record
+---------------------------
 
-The scan check (``make check-scan``) passes on the final database of run base, and the shift
-simulation of its final netlist (``make scan-shift``, two-state, 1,489 cycles at 40 ns) returns every
-chain's pattern after its length. In the sign-off of that database, shift setup is met with at least
-+15.89 ns, and hold missed by up to 1.76 ns at the slow corner on paths from the line data pins into D
-inputs. The constraints since commit 3f3afd1 hold the unused line inputs low in shift, as the table of
-pin states requires, and a timing run on the same database with them leaves five D inputs of
-synchronizer first stages missing hold by up to 0.044 ns at the fast corner. These flip-flops take
-their scan inputs while shifting, so the miss does not reach the shifted data, but it stands open in
-the sign-off.
+On the final database of the run of record (the clean run of 8b44aaa, which is release 1.0) the scan
+check (``make check-scan``) passes: 8,962 flip-flops in eight chains of 1,118 to 1,122, with 10 lockup
+latches and no chain ending on a synchronizer's first stage. The shift simulation of its final netlist
+(``make scan-shift``, two-state) returns every chain's pattern after its length. In its sign-off, shift
+setup is met with at least +15.79 ns and shift hold with at least +0.049 ns (fast corner), with the
+unused line inputs held low in shift as the table of pin states requires.
+
+Run base, before the hold repair in the shift constraints, left five D inputs of synchronizer first
+stages short of hold by up to 0.044 ns at the fast corner; that is met since.
 
 Functional-port test of the macros
 ==================================

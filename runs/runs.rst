@@ -177,7 +177,7 @@ tree and routing exist. Cell area excludes filler cells.
      - router 0, deck 0 counted
      - 1,265,127
    * - release-1.0
-     - dae6fa3 (tag v1.0), make signoff, then signoff run --release
+     - dae6fa3 (first release attempt, tag v1.0-rc1), make signoff, then signoff run --release
      - GDS, sign-off, release run (SIGNOFF FAIL: slack, electrical)
      - -0.041 (sign-off)
      - -0.041 (sign-off)
@@ -293,6 +293,15 @@ tree and routing exist. Cell area excludes filler cells.
      - not run
      - not run
      - not recorded
+   * - record 8b44aaa
+     - 8b44aaa (design of 2aab8eb), clean clone, make signoff; release run after it
+     - GDS, full sign-off (SIGNOFF PASS, 30 passed)
+     - +0.175 (sign-off)
+     - 0
+     - +0.038 (sign-off, func and mbist at fast)
+     - 0
+     - router 0, deck pass
+     - 1,266,489
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -303,7 +312,8 @@ The placement runs are described in the record *First placement of the full chip
 runs in *First clock tree and routing*, *First sign-off run on a routed chip* and *Sign-off of
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
 of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
-record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; release 1.0 in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*.
+record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; the first release attempt (dae6fa3) in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*; the run of record at 8b44aaa and release 1.0 in
+*Sign-off run of record at 8b44aaa, and release 1.0*.
 
 RTL freeze
 ==========
