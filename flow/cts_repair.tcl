@@ -1,4 +1,23 @@
 set block [ord::get_db_block]
+
+# driver clones of the tree builder
+# A clone is named after the flat path of the cell that it copies but is placed in the top module, so a
+# reader of the netlist or of SPEF takes its slashes for hierarchy and finds no such instance. The
+# dividers become dots.
+set top_module [$block getTopModule]
+set clones {}
+foreach inst [$block getInsts] {
+  if { [$inst getModule] == $top_module && [string match clone_* [$inst getName]]
+       && [string first / [$inst getName]] >= 0 } {
+    lappend clones $inst
+  }
+}
+foreach inst $clones {
+  set name [string map {/ .} [$inst getName]]
+  puts "cts: clone [$inst getName] renamed $name"
+  $inst rename $name
+}
+
 set macro_clock_advance 1.0
 estimate_parasitics -placement
 
