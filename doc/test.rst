@@ -392,3 +392,21 @@ The BIST reaches the macros only through their BIST ports, and scan stops at the
 functional input pins of the macros need patterns of their own. These RAM-sequential patterns write
 and read the macros through their functional ports from the scan chains. They are built and run by
 ``make ram-test``, and their procedure and coverage are given in *Kingfisher-PPX RAM-sequential macro test*.
+
+Known gaps in verification
+==========================
+
+These are open, and each needs a better test.
+
+- The scan shift simulation is two-state (Verilator). The four-state reset check covers the idle chip
+  after reset, and not the outputs after configuration.
+- The RAM-sequential test injects stuck-at faults at the macro pins only, with no delay faults. Its
+  shared fault runs were checked against single-fault runs on 424 of the 2,568 faults.
+- BIST and workload power come from zero-delay activity, so glitch power is left out.
+- The clock_gate wrapper is unused, because the design has no clock gates.
+- The ECO's setup guard judges hold through the cells that it changes under the functional constraints
+  alone, at the slow and fast corners. Shift and mbist hold, and the typical corner, are left to the
+  sign-off (run of record at 8b44aaa: shift +0.049 ns at fast). It only resizes cells and makes no
+  buffer.
+- The hold repair at the clock tree adds about 4,100 buffers at its margin of 0.2 ns, most of them on
+  scan paths with 0.09 to 0.2 ns of slack. The margin has not been set from a measured residue.

@@ -2,9 +2,8 @@
 Release 1.0
 ============
 
-This record is of the first attempt at release 1.0, which failed. Its commit, dae6fa3, was tagged
-v1.0 and is tagged v1.0-rc1 since release 1.0 passed at commit 70e0149 (record *Sign-off run of
-record at 8b44aaa, and release 1.0*), which now carries the tag v1.0.
+This record is of the first attempt at release 1.0, commit dae6fa3, which failed. Release 1.0 passed
+later at commit 70e0149 (record *Sign-off run of record at 8b44aaa, and release 1.0*).
 
 The attempt was commit dae6fa3. Its flow is that of 1ce06c5, the run of record at the time: the
 commits between them change only signoff/pending and the README.

@@ -149,5 +149,5 @@ deck and density, without the extra rules, which it leaves out for a release of 
 0 counted, and 815 markers inside black boxes, where a bond pad meets its I/O cell, not counted. The
 sign-off step of ``make signoff`` had run 863 rules with the extra ones and density: 0 violations.
 
-Release 1.0 is therefore commit 70e0149, tagged v1.0. Its hand-off views are those of ``make
+Release 1.0 is therefore commit 70e0149. Its hand-off views are those of ``make
 handoff`` on this build.

@@ -177,7 +177,7 @@ tree and routing exist. Cell area excludes filler cells.
      - router 0, deck 0 counted
      - 1,265,127
    * - release-1.0
-     - dae6fa3 (first release attempt, tag v1.0-rc1), make signoff, then signoff run --release
+     - dae6fa3 (first release attempt), make signoff, then signoff run --release
      - GDS, sign-off, release run (SIGNOFF FAIL: slack, electrical)
      - -0.041 (sign-off)
      - -0.041 (sign-off)

@@ -1,0 +1,117 @@
+===================
+Releases and status
+===================
+
+This page keeps what the README once held about past runs and releases. Releases are named by their
+commit. Each run's own record in runs/ gives its figures and reports.
+
+Release 1.0
+===========
+
+Release 1.0 is commit 70e0149 (record *Sign-off run of record at 8b44aaa, and release 1.0*). Its
+design and flow files are those of 8b44aaa, and it adds only the run of record's runs/signoff.csv, so
+its tree equals the clean clone's working tree on which the release run was made.
+
+On that clone, ``SIGNOFF_RECORD=1 make signoff`` ran uninterrupted from 07:54 with signoff/pending
+empty. Its sign-off ended SIGNOFF PASS with 30 checks passed at 11:09 (not applicable: frozen, levels,
+faults, record), and the 10 own checks that followed passed. The release run on the same build,
+``signoff run signoff/kingfisher.toml --release -j 6 --out build/signoff-release``, ran from 11:09 to
+11:53 and ended SIGNOFF PASS with 31 checks passed, the record check included (19 of 19 figures against
+runs/signoff.csv). Its DRC ran the kit's deck without the extra rules (591 rules and density, 0
+counted). The sign-off step before it ran them as well (863 rules and density, 0 violations).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run of record at 8b44aaa
+   * - setup, func and mbist, slow
+     - +0.175 ns (egress 0 slot_select[8] to pointer[51])
+   * - hold, every mode and corner
+     - +0.038 ns (func and mbist, fast, bank 4 B_BIST_ADDR[2]); shift fast +0.049 ns
+   * - electrical
+     - no pin over; worst clock pin 113.45 ps at the typical corner
+   * - DRC, LVS
+     - 0 (863 rules and density); 25 of 25
+   * - power, IR drop
+     - 171.1 mW; 1.178% VDD, 0.922% VSS
+   * - egress against the forwarded clock
+     - +0.419 ns setup (slow), +0.150 ns hold (fast)
+
+The release held the RTL frozen at a29ca5e with its bench (100% lines, 99.24% branches, 29 of 30
+mutants of the CI draw caught), the three modes' constraints, the flow to a sealed and filled GDS with
+eight scan chains, the RAM-sequential macro test, and the hand-off views and notes of ``make handoff``.
+It had no abstract LEF and no Liberty model of the chip, and reading its SPEF files gave warnings on
+one cloned clock mux.
+
+The first attempt at release 1.0, commit dae6fa3 (record *Release 1.0*), ended SIGNOFF FAIL on setup
+(-0.041 ns on one endpoint) and on 3 slew and 5 load pins, which its pending list carried. A git tag
+may name either commit; no document relies on tags.
+
+Whole-chip runs before the run of record
+========================================
+
+None of these passed. Each has its record in runs/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - cause
+     - answered by
+   * - run of record at 1ce06c5
+     - SIGNOFF OPEN
+     - setup -0.041 ns on bank 3 pending_write[0] to b_addr_q[3] (a 1.07 ns hold delay cell on its D
+       input), 3 slew and 5 load pins at slow
+     - the ECO's setup guard (+0.417 ns at 8b44aaa) and driver buffers
+   * - dae6fa3, first release attempt
+     - SIGNOFF FAIL
+     - the same two classes
+     - as above
+   * - clean run of 7262945
+     - SIGNOFF FAIL
+     - one register clock pin's slew, 163.84 ps against 150
+     - a clock buffer of its own for each register clock pin over 0.15 ns at slow
+   * - clean run of 19bfd30
+     - SIGNOFF FAIL
+     - the slew of 4 SRAM input pins of bank 1, 1.132 ns against 1.0
+     - driver buffers on nets into the macros' input pins
+
+The egress hold margin was +0.064 ns at 1ce06c5. Delay cells ahead of the pads brought it to
++0.150 ns.
+
+The timing ECO
+==============
+
+The ECO (flow/eco.tcl) works on the routed and filled database at the sign-off's parasitics. It gives
+a register clock pin over 0.15 ns at slow a clock buffer of its own, puts a delay cell ahead of each
+egress pad short of hold, and repairs hold on the extraction in the shift and then the functional
+constraints. Its setup guard takes each endpoint under 0.5 ns at slow, swaps hold delay cells for
+smaller ones where hold allows, and then gives the longest stages a stronger drive. Driver buffers go
+on nets that repair_design leaves over their limits, nets into the macros' input pins included. It
+then routes the whole chip again (record *ECO attempts on the routed database of run s2*).
+
+Open items in detail
+====================
+
+The ECO is not incremental. It clears every wire and routes the chip again, and its functional session
+took 36 minutes at six threads in the run of record. Three ways of keeping the other nets' wires
+failed. Guides cleared on them stopped the router on non-orthogonal wires (run x1, DRT-1010, with the
+wires reordered by an extraction in the same session). An incremental global route with congestion
+allowed stopped it on congested guides (run s4, DRT-0352). With neither (run x2), its first pass
+routed every net again (20,702 violations against 22,500 for a full route) and stopped on pins left
+without access points (DRT-1231). With those nets' wires removed and the router run again, its first
+pass ended at 41,403 violations and stopped on another such pin (run x2d). The detailed router does
+not keep the routes of kept wires, which limits this.
+
+The macro clock advance reaches 0.565 ns at slow and 0.200 ns at fast of the planned 1.0 ns. The branch
+is tapped at the placement estimate's depth, where the advance reads 0.823 ns at slow. After routing
+and extraction the registers' mean clock arrival comes 0.574 ns earlier and the macro pins' only
+0.316 ns earlier (runs/tree-record.txt). No tree for each region was built. Macro input hold is met at
+every corner.
+
+Margins are thin in two places. Hold at the fast corner on bank 4's B_BIST_ADDR[2] is +0.038 ns. Setup
+on egress 0 slot_select[8] to pointer[50..59] is +0.175 to +0.192 ns, and its two slowest stages (a
+nand3_1 and a nand4_1 on long nets) have no larger size to take. The ECO's setup guard only resizes,
+and a buffer there would help.
