@@ -40,6 +40,13 @@ proc add_buffer { name x y input output } {
   return $inst
 }
 
+# The timing graph is rebuilt after cells are made and connected through odb. Its incremental update
+# left some of the new buffers without a delay, and which ones depended on thread scheduling.
+proc rebuild_timing_graph { } {
+  sta::network_changed_non_sdc
+  estimate_parasitics -placement
+}
+
 # the branch is fed from the tree net near the trunk whose late arrival is nearest the wanted one,
 # among nets that still have room under the fanout limit of 8
 proc nearest_tap { wanted x y } {
@@ -107,7 +114,7 @@ set macro_pins [get_pins -of_objects $macros -filter "name == A_CLK || name == B
 
 set tap [nearest_tap [expr {$wanted_arrival - 0.5}] $trunk_x $trunk_y]
 set trunk [add_buffer sram_clk_trunk $trunk_x $trunk_y $tap $macro_clock]
-estimate_parasitics -placement
+rebuild_timing_graph
 set branch_delay [expr {[mean_arrival $macro_pins max] - [get_property [get_pins sram_clk_trunk/A] arrival_max_rise]}]
 
 # second pass with the branch's own delay
@@ -164,7 +171,7 @@ foreach net [$block getNets] {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+rebuild_timing_graph
 foreach side {max min} {
   puts [format "cts: mean clock arrival (%s) of registers %.3f ns, of macro clock pins %.3f ns" $side \
     [mean_arrival $register_pins $side] [mean_arrival $macro_pins $side]]
@@ -225,7 +232,7 @@ foreach delay $egress_delays {
 
 # test_mode is held low by the functional constraints, but its nets and the logic behind them switch in
 # test, so slew and load are repaired with it free
-estimate_parasitics -placement
+rebuild_timing_graph
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports test_mode]
