@@ -56,8 +56,10 @@ The clock tree stage was then repeated from s2's placement database, at eight th
 So the stage is not deterministic at a fixed thread count. Of the six runs from that placement, two
 (both on a loaded machine) tapped differently. A variant run from another run's layout therefore does
 not always predict a clean run: this one started its ECO from another routed layout than run x11's.
-The cause has not been found. The tap is chosen from the register tree's arrival times at placement
-estimates, between the tree builder and the repair.
+The tap is chosen from the register tree's arrival times at placement estimates, between the tree
+builder and the repair. The cause was found later: the timing graph's incremental update after the
+branch's cells were made through odb left some bank buffers without a delay, depending on thread
+scheduling (record *Clock tree stage repeats*).
 
 ECO
 ===

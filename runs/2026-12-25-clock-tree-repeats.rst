@@ -160,10 +160,14 @@ loops were run beside them to add load, besides the other jobs.
 All six databases after the fix have the MD5 sum 4ef411f6b6f7cd79de7c1fe9cea10137. Run s2's is
 fe5c500e4c68ae0b64d4387ca6750b77. The runs took 5 to 7 minutes each.
 
+The clock tree stage of run r12 (``make cts``, eight threads, beside an ECO at six threads and bench
+runs) started from a placement equal byte for byte to s2's and wrote a 4_1_cts.odb with the same MD5
+sum, so the result also held at another thread count.
+
 Not checked
 ===========
 
-No run was made on an idle machine, and none at another thread count than four. The tree after the fix
+No run was made on an idle machine. The tree after the fix
 has not been taken through routing, the ECO or the sign-off, so its effect on hold at the SRAM pins and
 on the final slack is not known. The advance of the macro clock pins in the run of record's layout was
 not measured again with a rebuilt graph. The rebuild goes through an internal command of the timing
