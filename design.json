@@ -43,7 +43,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=capacity", "+test=bist", "+test=bist_fault", "+test=pointer",
-                 "+test=resets +verilator+rand+reset+2 +verilator+seed+11", "+test=spi", "+test=los", "+test=sysfp"]
+                 "+test=resets +verilator+rand+reset+2 +verilator+seed+11", "+test=spi", "+test=los", "+test=sysfp",
+                 "+test=groups", "+test=testmode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ppx_model.py",
