@@ -105,28 +105,128 @@ test the functional input pins of the SRAMs through scan are not yet available.
 Hand-off views
 ==============
 
+The views are built by the project's Makefile from its checkout, all from the final database of one
+layout run. Whether a given build is signed off, and the measured figures, are stated in the README and
+the run records.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - view
      - contents
    * - GDS
-     - the chip with pads, bond pads, seal ring and fill
+     - the chip with pads, bond pads, seal ring and fill (kingfisher.gds)
+   * - DEF
+     - the placed and routed chip without seal ring and fill (kingfisher.def)
    * - LEF
-     - the chip's abstract with its bond pad openings
+     - the chip's abstract, with its bond pads as pins (kingfisher.lef)
    * - Liberty
-     - timing at the slow, typical and fast corners
+     - a timing model of the chip at the slow, typical and fast corners (kingfisher_CORNER.lib)
    * - netlist
-     - the final Verilog netlist with scan inserted
+     - the final Verilog netlist with scan inserted, without and with supply pins (kingfisher.v,
+       kingfisher_pwr.v)
    * - SPEF
-     - extracted parasitics at each corner
+     - extracted parasitics at each corner (spef/kingfisher_CORNER.spef)
    * - SDC
-     - constraints for the func, mbist and shift modes
+     - constraints for the func, mbist and shift modes (sdc/)
    * - pad list and pinout
-     - pad order, pad cells and bond positions
+     - pad order, pad cells and bond positions, and the lead of each pad (pads.tsv, leads.tsv)
    * - BIST and scan description
-     - BIST procedure, chain pins, lengths and order
+     - BIST procedure, chain pins, lengths and order (scan_chains.tsv)
 
-The views are built by the project's Makefile from its checkout. Whether a given build is signed
-off, and the measured figures, are stated in the README and the run records.
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, which are the sign-off's. The
+netlists leave out the fillers, decaps, pad fillers, corner cells and bond pads, but keep the antenna
+diodes, since the parasitics name their pins. The parasitics are extracted as the sign-off extracts them,
+with OpenRCX and the kit's rules, and carry the sign-off's capacitance scaling at each corner.
+
+make handoff-views writes the LEF, the timing models, the netlists and the parasitics into build/handoff
+without emptying it, so that they can be checked before the rest of the hand-off is built. make handoff
+empties the folder and builds every view. Both take the database from FLOW_VARIANT, or from HANDOFF_ODB
+if it is given.
+
+Abstract LEF
+------------
+
+The LEF holds one macro of class BLOCK, kingfisher, whose size is the die's and whose origin is the die's
+lower left corner. Each signal port is a pin named by its signal, with one shape on TopMetal2 over its
+70 um bond pad. VDD, VSS, IOVDD and IOVSS are pins of use POWER or GROUND with one port on each of their
+four bond pads. The core rings and stripes, which the database holds as shapes of the supply ports, are not
+pins. Obstructions cover the whole die on Metal1 to TopMetal1, and the whole die except the bond pads on
+TopMetal2. The file is written by OpenROAD's write_abstract_lef and then rewritten for the supply pins and
+the obstructions, since the tool gives the supply pins every stripe and covers the bond pads with
+obstructions (flow/handoff_lef.tcl).
+
+Timing models
+-------------
+
+Each model holds one cell, kingfisher, written by OpenSTA's write_timing_model from the final database, at
+that corner's parasitics and under the functional constraints. Each corner is written in a session of its
+own that holds only that corner's libraries, since with several corners loaded the tool gives every model
+the slow corner's clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - pins
+     - arcs
+   * - data inputs
+     - setup and hold against the capturing edge of their clock, one figure for each data edge
+   * - clock inputs
+     - the least and greatest insertion delay of the clock tree
+   * - data outputs
+     - delay and transition from the launching clock edge, over the load on the pin
+   * - w_out_clk, e_out_clk
+     - a positive unate delay and transition from eg_clk, over the load on the pin
+   * - supplies
+     - pg_pins, with the corner's voltages in the library's voltage map
+
+The inputs are taken as ideal edges, since the tool would add the board driver on a clock pin into every
+arc of that clock. The models hold no on-chip variation derate, port delay or board load, which the user
+applies. The tool keeps one delay per output arc, the late one, so the models do not give the early
+clock-to-output that the hold at the egress receiver depends on. That hold is signed off on the chip with
+the egress constraints.
+
+A Liberty model cannot hold a path delay bound. Where the functional constraints bound a path rather than
+time it against a clock (from rst_n, from spi_cs_n to core_clk, and to irq_n, bist_done and bist_fail),
+the tool writes the path as a setup or clock-to-output arc of the clock at its end, and the bounds
+themselves are in the functional constraints. The scan chain heads behind w_in_data[0:3] and
+e_in_data[0:3], which carry data only in shift, are left out of the models. Otherwise their bound would
+appear as a setup of several nanoseconds on those pins (constraints/timing_model.sdc).
+
+Checks of the views
+-------------------
+
+make check-views checks the LEF and the three models in build/handoff after the sign-off, and fails on any
+of the following.
+
+- A LEF pin differs from the pad list by signal, direction or use, lies on another layer than TopMetal2 or
+  more than 0.5 um from its bond pad, or a pad has no pin. The macro's size differs from the die outline of
+  the final DEF.
+- A model's pins differ from the chip's ports in the final DEF by name or direction, or its supply pins
+  from the supply ports.
+- The LEF or a model holds a date or a file path, so that a rebuild from the same database gives the same
+  file.
+- A named arc of a model differs by more than 1 ps from the same arc found by a timing session of the
+  check's own. The named arcs are the ingress setup and hold against w_in_clk and e_in_clk, spi_mosi and
+  spi_cs_n against spi_sclk, the egress clock-to-output from eg_clk at a 10 pF load, spi_miso from
+  spi_sclk, and the forwarded clocks.
+- The same session, under the sign-off's own conditions, differs by more than 1 ps from the sign-off's
+  slack at any endpoint of a named arc.
+- The hand-off netlist and parasitics of a corner, read with that corner's libraries, give any warning, or
+  leave a driver without parasitics, unless its net has no load or joins a port to its pad cell alone.
+
+The sign-off's timing report gives the slack at each endpoint but not the arcs themselves, and it times
+the chip with the board's drivers on every input and with the on-chip variation derate, which the models
+leave out. So the check times the hand-off netlist and parasitics twice at each corner. Under the
+sign-off's conditions its slack has to reproduce the sign-off's, which shows that the session times the
+same chip. Under the model's conditions (no board drivers, no derate, no port delays, the scan chain heads
+left out) it finds each named arc as the tool defines it, as data delay less clock insertion plus the
+register's own setup or hold, or as the arrival at the output. The session counts only checks against the
+clock, so a bound written as a setup arc fails the check.
+
+The 1 ps tolerance is well under the errors that the check is meant to catch. The board driver counted into
+the arcs or a clock net left without parasitics moves them by tens to hundreds of picoseconds, and another
+corner's clock-to-output by nanoseconds. The check's script is scripts/check_views.py. Its unit tests run it on small
+inputs in tests/cases, and they do not run the timing sessions, which need the layout.

@@ -4,8 +4,16 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_ODB)
 set out $::env(HANDOFF_DIR)
 
-# netlists, without the physical-only cells, as the flow writes its own
-set physical [find_physical_only_masters]
+# netlists without the physical-only cells. The antenna diodes stay in, although the flow's own netlist
+# leaves them out, because the parasitics name their pins and a netlist without them leaves those nets
+# partly unannotated.
+set physical {}
+foreach name [find_physical_only_masters] {
+  set master [[ord::get_db] findMaster $name]
+  if { ![has_signal_pins $master] || ![has_liberty_cell $master] } {
+    lappend physical $name
+  }
+}
 write_verilog -remove_cells $physical $out/kingfisher.v
 write_verilog -include_pwr_gnd -remove_cells $physical $out/kingfisher_pwr.v
 

@@ -9,7 +9,7 @@ results=build/flow/results/ihp-sg13g2/kingfisher/$variant
 mkdir -p build/signoff-logs
 
 # layout
-for stage in synth place cts route eco final gds handoff-tables; do
+for stage in synth place cts route eco final gds handoff-tables handoff-views; do
   echo "== build: make $stage"
   if ! make --no-print-directory "$stage" FLOW_VARIANT="$variant" > "build/signoff-logs/$stage.log" 2>&1; then
     tail -20 "build/signoff-logs/$stage.log"
@@ -59,6 +59,7 @@ step macro-pins make --no-print-directory macro-pins FLOW_VARIANT="$variant" SIG
 step ram-test make --no-print-directory ram-test FLOW_VARIANT="$variant" RAM_TEST_NETLIST="$results/6_final.v"
 step reset-xcheck make --no-print-directory reset-xcheck
 step power-bist make --no-print-directory power-bist FLOW_VARIANT="$variant"
+step views make --no-print-directory check-views FLOW_VARIANT="$variant" SIGNOFF_TIMING=build/signoff
 step handoff make --no-print-directory handoff FLOW_VARIANT="$variant"
 
 for name in "${failures[@]}"; do

@@ -121,3 +121,17 @@ built = "build/handoff/pads.tsv"
 [[rebuilt]]
 committed = "handoff/leads.tsv"
 built = "build/handoff/leads.tsv"
+
+# abstract and timing models of the chip, made by make handoff-views from the final database
+[[rebuilt]]
+committed = "handoff/kingfisher.lef"
+built = "build/handoff/kingfisher.lef"
+[[rebuilt]]
+committed = "handoff/kingfisher_slow_1p08V_125C.lib"
+built = "build/handoff/kingfisher_slow_1p08V_125C.lib"
+[[rebuilt]]
+committed = "handoff/kingfisher_typ_1p20V_25C.lib"
+built = "build/handoff/kingfisher_typ_1p20V_25C.lib"
+[[rebuilt]]
+committed = "handoff/kingfisher_fast_1p32V_m40C.lib"
+built = "build/handoff/kingfisher_fast_1p32V_m40C.lib"
