@@ -71,8 +71,8 @@ which is the project's sign-off.
 | `make ci` | the test command: lock, pytest suites, unit benches, bench, coverage and mutants, flow to placement, floorplan and scan checks, early sign-off (about 20 minutes) |
 | `make signoff` | the whole chip from a clean checkout to GDS, `signoff run`, and the own checks (about four hours; `SIGNOFF_RECORD=1` records runs/signoff.csv) |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, results under build/flow |
-| `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `correlate`, `macro-pins` | the own checks |
-| `make handoff`, `make handoff-tables` | the hand-off views in build/handoff; the committed tables |
+| `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `correlate`, `macro-pins`, `check-views` | the own checks |
+| `make handoff`, `make handoff-tables`, `make handoff-views` | every hand-off view in build/handoff; the committed tables; the LEF, timing models, netlists and SPEF alone, without emptying the folder |
 
 The pytest suites for the scan check and the RAM-sequential test run their netlist and database cases
 only when KINGFISHER_SCAN_DB or KINGFISHER_RAM_TEST_NETLIST names a layout. CI gives the first from its
@@ -81,16 +81,21 @@ placement, and `make ram-test` in `make signoff` runs the second.
 ## Hand-off views
 
 `make handoff` builds the views of the final database into build/handoff/ and needs that database's
-sign-off report. The tables are committed in handoff/ and held equal to the built ones by the sign-off.
-doc/integration.rst describes each view.
+sign-off report. The tables, the LEF and the timing models are committed in handoff/ and held equal to
+the built ones by the sign-off's rebuilt check. `make check-views` holds the LEF to the pad list, the
+models' pins to the chip's ports and their named arcs to the sign-off's timing, and reads the netlist
+with each SPEF. doc/integration.rst describes each view and its check.
 
-| view | path |
-|---|---|
-| GDS with seal ring and fill, DEF | build/handoff/kingfisher.gds, kingfisher.def |
-| netlist, without and with supply pins | build/handoff/kingfisher.v, kingfisher_pwr.v |
-| SPEF, slow, typical and fast | build/handoff/spef/ |
-| SDC of func, mbist and shift | build/handoff/sdc/ |
-| scan chain order, pad list, lead assignment | handoff/scan_chains.tsv, pads.tsv, leads.tsv |
-| sign-off report, checksums | build/handoff/signoff_report.json, SHA256SUMS |
+| view | path | holds | checked by |
+|---|---|---|---|
+| GDS | build/handoff/kingfisher.gds | the chip with pads, bond pads, seal ring and fill | sign-off DRC and LVS |
+| DEF | build/handoff/kingfisher.def | the placed and routed chip without seal ring and fill | written from the database that the sign-off judges |
+| netlists | build/handoff/kingfisher.v, kingfisher_pwr.v | the final netlist with scan and antenna diodes, without and with supply pins | written from the database that the sign-off judges; read with each SPEF by check-views |
+| SPEF | build/handoff/spef/ | parasitics at the slow, typical and fast corners | check-views: no warning, every net with a load annotated |
+| SDC | build/handoff/sdc/ | constraints of func, mbist and shift | copies of the constraints that the sign-off times with |
+| abstract LEF | handoff/kingfisher.lef | die outline, bond pads as pins on TopMetal2, obstructions | check-views against the pad list; rebuilt |
+| Liberty models | handoff/kingfisher_slow_1p08V_125C.lib, kingfisher_typ_1p20V_25C.lib, kingfisher_fast_1p32V_m40C.lib | the chip's arcs in the func constraints at the sign-off's parasitics | check-views: pins against the ports, named arcs within 1 ps; rebuilt |
+| scan chain order, pad list, lead assignment | handoff/scan_chains.tsv, pads.tsv, leads.tsv | chain order and clocks, pad order and cells, lead of each pad | rebuilt; the chains themselves by check-scan and scan-shift |
+| sign-off report, checksums | build/handoff/signoff_report.json, SHA256SUMS | the sign-off's verdict and figures for this database | |
 
 build/ is not committed. Every result is rebuilt from the committed files.
