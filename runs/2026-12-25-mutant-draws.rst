@@ -117,6 +117,130 @@ before, build/mutA-bench0). The largest are pointer 6.1 s, groups 3.9 s and sysf
 takes 0.04 s. ``--only design,bench,coverage`` (build/mutA-cov) passed with lines 100% (1,315 of
 1,315) and branches 99.235% (519 of 523), as before.
 
+Second round on seeds 1 and 2
+=============================
+
+The ten survivors over all modules of seeds 1 and 2 were simulated again on their draws' mutated
+netlists, with a copy of the bench that adds a checksum of every output pin (egress data and frame,
+spi_miso, irq_n, bist_done and bist_fail) over each 500 cycles of eg_clk. Each run was made with and
+without the mutant and compared window by window. Where no window differs, no check in that run can
+catch the mutant, whatever it asserts. The copy was not committed.
+
+Besides the eleven bench runs, the copy has one exploratory run. It brings up the standard map and
+leaves the egress unchecked. Then it makes six east soft resets, 47 ns apart across the pointer
+row, with an increment pending on every east path, and reads their counters. It sets and clears
+CONCAT bit 7 six times in traffic at different phases, which forms and dissolves the group of east
+STS-3 3 at lane 1 slot 3. It moves sys_fp six times, by -46 to +139 cycles, and runs the BIST in
+traffic, reading STORE_LATCH after each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 33 33
+
+   * - draw
+     - survivor
+     - tried
+     - result
+   * - s1 15
+     - lane 1 egress FIFO write pointer bit 0
+     - all runs and the exploratory run, and in the bench a check that every first byte after sys_fp
+       leaves the same number L of cycles after it, as the Kingfisher-PPX interface (Alignment to
+       sys_fp) requires
+     - the pins differ only before the first sys_fp after rst_n or a soft reset, where lane 1 starts
+       its free-running frames one eg_clk cycle later, and in test mode. L was 10 after every sys_fp,
+       the six moved ones included, with the mutant as without it. The check passed all 18 bench
+       items without a mutant (/var/cache/kingfisher/exp/mutA2/out-bench1) and all eleven runs with
+       the mutant, and it was not kept
+   * - s1 22
+     - east force_lop left out of the commit
+     - the six east soft resets across the pointer row
+     - at three of the six phases the mutant counts the increment of one more east path (14, 17 and
+       21) than the design does. Which H2 is decided before the reset is set by the pipeline, and no
+       document fixes it at the pins, so no expected count follows. Not kept
+   * - s1 2
+     - east regroup[3] left out of path_valid
+     - CONCAT bit 7 set and cleared six times in traffic
+     - pins identical
+   * - s1 29
+     - lane 1 master_running stuck at 1
+     - the group at lane 1 slot 3 formed and dissolved six times, six moved pulses, the BIST in
+       traffic
+     - pins identical
+   * - s1 11
+     - bank 3 turn after a lane 1 read
+     - all runs and the exploratory run
+     - pins identical
+   * - s2 22
+     - lane 1 step_missing left out of the store cause
+     - the BIST in traffic and six moved pulses, STORE_LATCH read after each
+     - pins identical
+   * - s2 0
+     - east invalid count without rst_n
+     - six east soft resets and the reacquisition after each
+     - pins identical
+   * - s2 1
+     - member offset not taken from the master
+     - six east groups formed and dissolved in traffic
+     - pins identical
+   * - s2 16
+     - east ingress FIFO read pointer bit 0
+     - capacity run with both line clocks at the core clock's period, testmode run, exploratory run
+     - pins identical
+   * - s2 20
+     - d1_offset never reset
+     - all runs and the exploratory run
+     - pins identical
+
+No bench change was kept, so tb/ and design.json are as in the first round. All four draws were
+run again with that bench, each as ``signoff run signoff/kingfisher.toml --only mutants [--seed N]
+-j 4``. ``--only design,bench,coverage`` passed on the same bench
+(/var/cache/kingfisher/exp/mutA2/out-cov), with rtl_simulation_s 28.497 for the eleven runs while a
+mutant draw ran beside it, lines 100% and branches 99.235%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+     - output after
+   * - CI (no seed)
+     - 29 of 30
+     - 29 of 30
+     - 20 of 20
+     - 20 of 20
+     - /var/cache/kingfisher/exp/mutA2/out-ci
+   * - seed 1
+     - 25 of 30
+     - 25 of 30
+     - 15 of 20
+     - 15 of 20
+     - /var/cache/kingfisher/exp/mutA2/out-s1
+   * - seed 2
+     - 25 of 30
+     - 25 of 30
+     - 18 of 20
+     - 18 of 20
+     - /var/cache/kingfisher/exp/mutA2/out-s2
+   * - seed 3
+     - 28 of 30
+     - 28 of 30
+     - 16 of 20
+     - 16 of 20
+     - /var/cache/kingfisher/exp/mutA2/out-s3
+
+"Before" is the first round's result (build/mutA-ci2, build/mutA-s1b, build/mutA-s2b and
+build/mutA-s3b), and the survivors are the same mutants. The CI draw and seed 3 meet
+both bars, seeds 1 and 2 the control bar only. From out-s1 and out-s2::
+
+   FAIL  mutants      1 of 2 items passed, 700 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+   FAIL  mutants      1 of 2 items passed, 596 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
 Survivors that stay
 ===================
 
@@ -139,7 +263,7 @@ specification's clocks, or the change needs a one-cycle coincidence that the pin
      - pointer_interpreter.sv:397, east regroup[3] stuck at 0 for path_valid
      - path_valid is not forced low in the one cycle of a CONCAT change of east STS-3 3; a trial
        phase in the groups run that grouped and dissolved that STS-3 in traffic passed with the
-       mutant as without it and was not kept
+       mutant as without it and was not kept, and six more such changes left every pin as without it
    * - s1 11
      - bank_arbiter.sv:101, turn after a lane 1 read
      - lane 1 wins every tie of bank 3; a lane cannot request one bank in two cycles running, so lane
@@ -147,11 +271,13 @@ specification's clocks, or the change needs a one-cycle coincidence that the pin
    * - s1 15
      - synchronizer.sv:13, lane 1 egress FIFO write pointer bit 0 stuck at 0
      - the read side sees the write pointer one entry early or late, which meets only stale-epoch
-       entries at a flush; simulated, sysfp measured L = 10 after all three moved pulses as without it
+       entries at a flush. Simulated, the pins differ only in the free-running frames before the
+       first sys_fp after a reset and in test mode, and L stayed 10 after nine moved pulses
    * - s1 22
      - pointer_interpreter.sv:311, east force_lop left out of commit
-     - a pointer in flight in the first cycle of a soft reset is counted; which H2 falls before the
-       reset is not defined to the cycle at the pins, and LOS cannot meet a pointer in flight
+     - a pointer in flight in the first cycle of a soft reset is counted. Simulated, the mutant
+       counts one more east path at three of six reset phases, but which H2 falls before the reset is
+       not defined to the cycle at the pins, and LOS cannot meet a pointer in flight
    * - s1 29
      - pointer_generator.sv:207, lane 1 master_running stuck at 1
      - a member copies only a master that decided NDF at the end of row 2, before the member's H1,
@@ -222,7 +348,17 @@ specification's clocks, or the change needs a one-cycle coincidence that the pin
 Still open
 ==========
 
-Seeds 1 and 2 end at 25 of 30 over all modules, one short of the bar, after the changes above and one
-trial for seed 1's regroup mutant. Their survivors are listed above. The CI draw's survivor
-(map_slot) was answered only by reading. The groups run's increments and the testmode run's SPI
-frame are bench stimuli that the gate simulation repeats on the netlists; that run was not made here.
+Seeds 1 and 2 end at 25 of 30 over all modules, one short of the bar, after the changes above and
+a second round against all ten of their survivors. Eight of them changed no pin in any of the
+twelve runs. Seed 1's FIFO pointer mutant changes only the free-running frames before sys_fp and
+test mode, and its soft reset mutant only the count of a pointer decided in the first cycle of the
+reset, and the documents define neither. Their survivors are listed above.
+
+One weakness was read from the RTL and not shown in simulation. In the cycle of a CONCAT change the
+design forces path_valid low for the group's master as well, so a master byte at the store writer
+in that cycle would not be written, although the master stays valid as a single path when the bit
+is cleared. Six clears in traffic showed no pin difference against the regroup mutant.
+
+The CI draw's survivor (map_slot) was answered only by reading. The gate simulation of the eleven
+runs passed on the synthesised and final netlists of the layout run r11 (its sign-off's gatesim
+check, 22 of 22).
