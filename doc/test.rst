@@ -398,6 +398,14 @@ Known gaps in verification
 
 These are open, and each needs a better test.
 
+- Mutant draws with seeds 1 and 2 catch 25 of 30 mutants over all modules, one short of the bar of 26.
+  Their ten survivors change no pin in a way that the specification defines, and two rounds of bench
+  work did not reach them (record *Mutant draws of seeds 1 to 3*). The CI draw catches 29 of 30 and
+  seed 3 28 of 30.
+- In the cycle of a CONCAT change the design forces path_valid low for the group's master as well, so
+  a master byte at the store writer in that cycle would not be written. This was read from the RTL and
+  has not been shown in simulation.
+
 - The scan shift simulation is two-state (Verilator). The four-state reset check covers the idle chip
   after reset, and not the outputs after configuration.
 - The RAM-sequential test injects stuck-at faults at the macro pins only, with no delay faults. Its

@@ -28,7 +28,8 @@ runs/runs.rst. The RTL is frozen at commit a29ca5e.
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
 | bench, gate simulation, equivalence, RTL match, structure, crossings | pass | pass | met |
 | coverage, lines and branches | 90% | 100%, 99.24% | met |
-| mutants caught, all and control logic (CI draw) | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
+| mutants caught, all and control logic, CI draw | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | met |
+| mutants caught, draws of seeds 1, 2 and 3 | 26 of 30, 14 of 20 | 25 and 15, 25 and 18, 28 and 16 | seed 3 met; seeds 1 and 2 short by one over all modules |
 | size, logic cells (planned about 31,000) | at most 62,000 | 57,808 | met |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
 | utilization of the area left by macros, halos and keep-out | 53% | 53.64% placed, 62.95% at the end | met (own check) |
@@ -58,6 +59,12 @@ doc/test.rst (*Known gaps in verification*).
 - The ECO routes the whole chip again (36 minutes); three ways of keeping wires failed.
 - The macro clock advance is short of the planned 1.0 ns, and no regional clock trees were built.
 - Margins are thin on bank 4's BIST address pins (hold) and on egress 0 pointer[50..59] (setup).
+- Mutant draws of seeds 1 and 2 catch 25 of 30 over all modules, one short of 26, after two rounds of
+  bench work (record *Mutant draws of seeds 1 to 3*). Their survivors change no pin that the
+  specification defines: seed 1 at pointer_interpreter.sv:397 and :311, bank_arbiter.sv:101,
+  synchronizer.sv:13 (egress FIFO write pointer) and pointer_generator.sv:207; seed 2 at
+  pointer_interpreter.sv:313, store_writer.sv:159, synchronizer.sv:13 (ingress FIFO read pointer)
+  and pointer_generator.sv:317 and :506.
 - Verification gaps: two-state scan shift, stuck-at only RAM test, zero-delay power.
 
 ## Using the repository
