@@ -124,10 +124,19 @@ proc kf_electrical_violators { } {
     if { $margin > 0 && $section == "capacitance" } {
       set object [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
       if { $object == "" } {
+        # a macro's bus pin is found by its plain name only
+        set object [get_pins -quiet $pin]
+      }
+      if { $object == "" } {
         continue
       }
+      # a macro pin's own limit lies below the floor, so it is the one reported
       set key "[get_property [get_cells -of_objects $object] ref_name]/[get_property $object lib_pin_name]"
-      if { ![dict exists $limits $key] || $value <= [dict get $limits $key] * $scale } {
+      set own $limit
+      if { [dict exists $limits $key] } {
+        set own [dict get $limits $key]
+      }
+      if { $value <= $own * $scale } {
         continue
       }
     }
@@ -136,11 +145,12 @@ proc kf_electrical_violators { } {
   return [lsort -unique $pins]
 }
 
-# A buffer next to the driver of every signal net of standard cells that is still over a slew or load
-# limit, the SRAM macros' input pins included: repair_design leaves a macro input over the macro's own
-# limit (in the clean run of 19bfd30, bank 1's A_BIST_EN and B_BIST_EN at 1.13 ns against 1.0 and
-# A_BIST_ADDR[1] and B_BIST_ADDR[1] at 0.61 ns against 0.595, on the ECO's input and after the repair
-# alike). Nets at pads are left to the repair, and so are nets that a macro drives.
+# A buffer next to the driver of every signal net of standard cells and macros that is still over a slew
+# or load limit. repair_design leaves a macro input over the macro's own limit (in the clean run of
+# 19bfd30, bank 1's A_BIST_EN and B_BIST_EN at 1.13 ns against 1.0 and A_BIST_ADDR[1] and B_BIST_ADDR[1]
+# at 0.61 ns against 0.595, on the ECO's input and after the repair alike), and a macro output over its
+# 64 fF (run r12, bank 4's B_DOUT[8] on a 2-pin net at 76 fF on the hold session's extraction and 74.6 fF
+# at sign-off). A macro's buffer goes at the driving pin. Nets at pads are left to the repair.
 proc kf_buffer_remaining { block } {
   set nets {}
   foreach name [kf_electrical_violators] {
@@ -167,7 +177,7 @@ proc kf_buffer_remaining { block } {
     set driver ""
     foreach iterm [$db_net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { [$master getType] != "CORE" && ([$master getType] != "BLOCK" || [$iterm isOutputSignal]) } {
+      if { [$master getType] != "CORE" && [$master getType] != "BLOCK" } {
         set standard 0
       }
       if { [$iterm isOutputSignal] } {
@@ -181,6 +191,9 @@ proc kf_buffer_remaining { block } {
   set count 0
   dict for {name driver} $nets {
     lassign [[$driver getInst] getLocation] x y
+    if { [[[$driver getInst] getMaster] getType] == "BLOCK" } {
+      lassign [$driver getAvgXY] found x y
+    }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
