@@ -167,9 +167,8 @@ sum, so the result also held at another thread count.
 Not checked
 ===========
 
-No run was made on an idle machine. The tree after the fix
-has not been taken through routing, the ECO or the sign-off, so its effect on hold at the SRAM pins and
-on the final slack is not known. The advance of the macro clock pins in the run of record's layout was
+No run was made on an idle machine. Run r12 took the tree after the fix through routing, the ECO and
+the sign-off (record *Layout runs r11 to r13*). The advance of the macro clock pins in the run of record's layout was
 not measured again with a rebuilt graph. The rebuild goes through an internal command of the timing
 engine, and other scripts of the flow that edit the netlist through odb and then read timing were not
 examined.
