@@ -115,3 +115,8 @@ Margins are thin in two places. Hold at the fast corner on bank 4's B_BIST_ADDR[
 on egress 0 slot_select[8] to pointer[50..59] is +0.175 to +0.192 ns, and its two slowest stages (a
 nand3_1 and a nand4_1 on long nets) have no larger size to take. The ECO's setup guard only resizes,
 and a buffer there would help.
+
+The clock tree stage read the macro branch's delay without four to six of the bank buffers, depending
+on thread scheduling, until the timing graph was rebuilt before the reading (record *Clock tree stage
+repeats*). Every layout up to release 1.0 was built that way. The ECO also edits the netlist through
+odb before it reads timing, and it has not been examined for the same fault.

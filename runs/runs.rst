@@ -302,6 +302,24 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0, deck pass
      - 1,266,489
+   * - r12
+     - 84acc68 (rebuilt timing graph at the clock tree), in the working tree
+     - GDS, sign-off (SIGNOFF FAIL: electrical, 1 pin; rebuilt not yet committed)
+     - +0.125 (sign-off)
+     - 0
+     - +0.044 (sign-off, func and mbist at fast)
+     - 0
+     - router 0, deck 0
+     - 1,265,909
+   * - r13
+     - 129f52a (ECO buffers on macro-driven nets), from r12's ECO shift session
+     - GDS, sign-off of parasitics, corners, slack, electrical and clocks only (all passed)
+     - +0.224 (sign-off)
+     - 0
+     - +0.049 (sign-off, shift at fast)
+     - 0
+     - not run
+     - not measured
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -313,7 +331,7 @@ runs in *First clock tree and routing*, *First sign-off run on a routed chip* an
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
 of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; the first release attempt (dae6fa3) in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*; the run of record at 8b44aaa and release 1.0 in
-*Sign-off run of record at 8b44aaa, and release 1.0*.
+*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*.
 
 RTL freeze
 ==========

@@ -18,6 +18,16 @@ checks passed. `signoff run signoff/kingfisher.toml --release` on that build gav
 record at 8b44aaa, and release 1.0*). Earlier runs and releases are in runs/history.rst and
 runs/runs.rst. The RTL is frozen at commit a29ca5e.
 
+**Release 1.1 is not yet made.** Its changes are on main: the hand-off LEF and Liberty models with
+their check (`make handoff-views`, `make check-views`), the tree builder's clone renamed so that every
+SPEF reads back clean, a clock tree stage that repeats under load (the timing graph is rebuilt before
+the macro branch is measured, record *Clock tree stage repeats*), ECO driver buffers on nets that a
+macro drives, and the bench's new runs. These change the layout, so the figures below, which are
+release 1.0's, do not describe it. Development runs r12 and r13 took it through the flow (record
+*Layout runs r11 to r13*): on r13, setup is +0.224 ns, hold +0.049 ns and no electrical pin is over,
+on a sign-off of timing and electrical alone. The committed LEF and models are r13's. A clean `make
+signoff` of the release commit and the release run are still to be made.
+
 ## Targets and results
 
 | target (specification) | bound | measured | status |
@@ -56,7 +66,10 @@ runs/runs.rst. The RTL is frozen at commit a29ca5e.
 None of these is a sign-off miss. Details are in runs/history.rst (*Open items in detail*) and
 doc/test.rst (*Known gaps in verification*).
 
+- Release 1.1 needs its clean run and release run; the figures above are release 1.0's.
 - The ECO routes the whole chip again (36 minutes); three ways of keeping wires failed.
+- The ECO, like the clock tree stage before its fix, edits the netlist through odb and then reads
+  timing; it has not been examined for the same incomplete graph update.
 - The macro clock advance is short of the planned 1.0 ns, and no regional clock trees were built.
 - Margins are thin on bank 4's BIST address pins (hold) and on egress 0 pointer[50..59] (setup).
 - Mutant draws of seeds 1 and 2 catch 25 of 30 over all modules, one short of 26, after two rounds of
