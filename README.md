@@ -22,8 +22,8 @@ runs/runs.rst. The RTL is frozen at commit a29ca5e.
 their check (`make handoff-views`, `make check-views`), the tree builder's clone renamed so that every
 SPEF reads back clean, a clock tree stage that repeats under load (the timing graph is rebuilt before
 the macro branch is measured, record *Clock tree stage repeats*), ECO driver buffers on nets that a
-macro drives, and the bench's new runs. These change the layout, so the figures below, which are
-release 1.0's, do not describe it. Development runs r12 and r13 took it through the flow (record
+macro drives, and the bench's new runs. The clock tree and ECO changes move the layout, so the
+figures below, which are release 1.0's, do not describe it. Development runs r12 and r13 took it through the flow (record
 *Layout runs r11 to r13*): on r13, setup is +0.224 ns, hold +0.049 ns and no electrical pin is over,
 on a sign-off of timing and electrical alone. The committed LEF and models are r13's. A clean `make
 signoff` of the release commit and the release run are still to be made.
