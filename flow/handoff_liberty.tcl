@@ -122,6 +122,53 @@ dict for {port master} $forwarded {
   dict set replace $first [list $last $body]
 }
 
+# write_timing_model lists a pin's arcs in an order that changes from run to run (run of the release
+# candidate 08b25e1: rst_n's four recovery arcs against eg_clk, core_clk, w_in_clk and e_in_clk came in
+# another order than in run r13, from the same database). Each pin's arcs are put in one order, by
+# related pin, timing type and then text, so that a model built again equals the committed one.
+proc arc_key { lines arc } {
+  lassign $arc name argument first last
+  return [list [attribute $lines $arc related_pin] [attribute $lines $arc timing_type] \
+            [join [lrange $lines $first $last] \n]]
+}
+set reordered 0
+foreach pin $pins {
+  lassign $pin name argument first last
+  if { [dict exists $replace $first] } {
+    continue
+  }
+  set arcs [lsearch -all -inline -index 0 [groups $lines [expr {$first + 1}] [expr {$last - 1}]] timing]
+  if { [llength $arcs] < 2 } {
+    continue
+  }
+  set start [lindex $arcs 0 2]
+  set end [lindex $arcs end 3]
+  # the arcs must follow one another, with nothing but blank lines between them
+  set covered 0
+  foreach arc $arcs {
+    incr covered [expr {[lindex $arc 3] - [lindex $arc 2] + 1}]
+  }
+  foreach line [lrange $lines $start $end] {
+    if { [string trim $line] == "" } {
+      incr covered
+    }
+  }
+  if { $covered != $end - $start + 1 } {
+    utl::error FLW 977 "pin $argument has lines between its arcs; the model is not of the form expected"
+  }
+  set keyed [lmap arc $arcs { list [arc_key $lines $arc] $arc }]
+  set body {}
+  foreach item [lsort -index 0 $keyed] {
+    lassign [lindex $item 1] - - from to
+    lappend body {*}[lrange $lines $from $to]
+  }
+  if { $body != [lrange $lines $start $end] } {
+    incr reordered
+  }
+  dict set replace $start [list $end $body]
+}
+puts "handoff_liberty: arcs put in order on $reordered pins"
+
 # supply ports as pg_pins, at the voltages of the pad supply pins on their nets
 set voltages {}
 foreach library $::env(VIEWS_LIBS) {

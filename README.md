@@ -25,8 +25,11 @@ the macro branch is measured, record *Clock tree stage repeats*), ECO driver buf
 macro drives, and the bench's new runs. The clock tree and ECO changes move the layout, so the
 figures below, which are release 1.0's, do not describe it. Development runs r12 and r13 took it through the flow (record
 *Layout runs r11 to r13*): on r13, setup is +0.224 ns, hold +0.049 ns and no electrical pin is over,
-on a sign-off of timing and electrical alone. The committed LEF and models are r13's. A clean `make
-signoff` of the release commit and the release run are still to be made.
+on a sign-off of timing and electrical alone. The committed LEF and models are r13's database's. A clean `make
+signoff` of commit 08b25e1 reproduced r13's final database byte for byte, but its sign-off failed the
+rebuilt check: two models listed rst_n's arcs in another order. The model generator now orders each
+pin's arcs (record *Release 1.1*). A clean `make signoff` of the release commit and the release run
+are still to be made.
 
 ## Targets and results
 
@@ -68,16 +71,19 @@ doc/test.rst (*Known gaps in verification*).
 
 - Release 1.1 needs its clean run and release run; the figures above are release 1.0's.
 - The ECO routes the whole chip again (36 minutes); three ways of keeping wires failed.
-- The ECO, like the clock tree stage before its fix, edits the netlist through odb and then reads
-  timing; it has not been examined for the same incomplete graph update.
+- A stricter copy of the kit's antenna deck marks gates inside three SRAM macros, behind address and
+  enable pins, at cumulative ratios of 204 to 275 against 200; the kit's deck and the router's check
+  pass them (record *Probes: the ECO's timing graph, and antennas at the macro inputs*). Diodes at the
+  macro inputs would move the layout.
 - The macro clock advance is short of the planned 1.0 ns, and no regional clock trees were built.
 - Margins are thin on bank 4's BIST address pins (hold) and on egress 0 pointer[50..59] (setup).
 - Mutant draws of seeds 1 and 2 catch 25 of 30 over all modules, one short of 26, after two rounds of
-  bench work (record *Mutant draws of seeds 1 to 3*). Their survivors change no pin that the
-  specification defines: seed 1 at pointer_interpreter.sv:397 and :311, bank_arbiter.sv:101,
-  synchronizer.sv:13 (egress FIFO write pointer) and pointer_generator.sv:207; seed 2 at
-  pointer_interpreter.sv:313, store_writer.sv:159, synchronizer.sv:13 (ingress FIFO read pointer)
-  and pointer_generator.sv:317 and :506.
+  bench work (record *Mutant draws of seeds 1 to 3*). The mutant check simulates a flat netlist, so a
+  bench observes only the chip's pins. In the second round two survivors changed a pin, and only where
+  no document fixes the expected value; the other eight changed none. The survivors: seed 1 at
+  pointer_interpreter.sv:397 and :311, bank_arbiter.sv:101, synchronizer.sv:13 (egress FIFO write
+  pointer) and pointer_generator.sv:207; seed 2 at pointer_interpreter.sv:313, store_writer.sv:159,
+  synchronizer.sv:13 (ingress FIFO read pointer) and pointer_generator.sv:317 and :506.
 - Verification gaps: two-state scan shift, stuck-at only RAM test, zero-delay power.
 
 ## Using the repository
