@@ -119,4 +119,13 @@ and a buffer there would help.
 The clock tree stage read the macro branch's delay without four to six of the bank buffers, depending
 on thread scheduling, until the timing graph was rebuilt before the reading (record *Clock tree stage
 repeats*). Every layout up to release 1.0 was built that way. The ECO also edits the netlist through
-odb before it reads timing, and it has not been examined for the same fault.
+odb: its shift session's register clock buffers come before a hold repair. flow/probe_eco_graph.tcl
+found every new buffer with its delay there, and the 800 worst hold slacks within 0.6 ps of a rebuilt
+graph's (record *Probes: the ECO's timing graph, and antennas at the macro inputs*).
+
+A stricter copy of the kit's antenna deck, which credits no diffusion that only a higher metal joins,
+marks six gate pairs inside the SRAM macros of banks 0, 1 and 3, 33 to 54 um from their address and
+enable pins, at cumulative Metal1 to Metal3 ratios of 204 to 275 against 200 (four in bank 1 above
+220). The kit's deck, the router's check and the sign-off's antenna count pass them. An antenna
+diode beside each macro input before global routing would answer them; it moves the layout and is
+not in release 1.1 (same record).
