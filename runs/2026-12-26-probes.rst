@@ -49,7 +49,7 @@ Antennas at the macro inputs, with a stricter antenna deck
 The kit's antenna deck counts a gate as discharged by any diffusion on its net, even where only a
 higher metal joins that diffusion to the gate. A stricter copy, made at run time by sed from the kit's
 own deck (the diode term counts only a diode over 0.16 um2, and a net without one gets its full ratio)
-was run on r13's 6_final.gds (the chip before seal ring and fill), 19 minutes:
+was run on r13's 6_final.gds (the chip before seal ring and fill), 19 minutes at 15 threads:
 
 .. code-block:: text
 
@@ -95,8 +95,11 @@ their address and enable pins:
      - 204.0
      - B_ADDR[5], B_BIST_ADDR[5]
 
-Which pin feeds each gate was not traced through the macro's layout. The kit's own deck and the
-router's antenna check (check_antennas, with the macros' ANTENNAGATEAREA values) pass all of them,
-and the sign-off's antenna count is 0. Four pairs, all in bank 1, stand above a ratio of 220. The
+Which pin feeds each gate was not traced through the macro's layout. The kit's own deck, run
+unchanged on the same GDS (``-rd threads=4``, 20 minutes), marked nothing. The stricter copy run on
+the macro's own GDS alone (RM_IHPSG13_2P_256x32_c2_bm_bist, pins unconnected) marked nothing either,
+so the ratios come from the chip's routing on those nets together with the macro's inner wiring. The
+router's antenna check (with the macros' ANTENNAGATEAREA values) and the sign-off's antenna check
+pass them. Four pairs, all in bank 1, stand above a ratio of 220. The
 remedy would be an antenna diode beside each macro input pin before global routing; it moves the
 layout, so release 1.1 does not carry it, and the item is open.

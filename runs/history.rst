@@ -5,6 +5,49 @@ Releases and status
 This page keeps what the README once held about past runs and releases. Releases are named by their
 commit. Each run's own record in runs/ gives its figures and reports.
 
+Release 1.1
+===========
+
+Release 1.1 is commit e880681 (record *Release 1.1*). It adds only the run of record's
+runs/signoff.csv to 5aedbc3, so its tree equals the clean clone's working tree on which the release run
+was made.
+
+Its changes against release 1.0: the abstract LEF and the Liberty models at three corners with their
+check (``make check-views``); the tree builder's clone renamed, so that every SPEF reads back clean; a
+clock tree stage that repeats under load; ECO driver buffers on nets that a macro drives; each model
+pin's arcs in a fixed order; and the bench's groups and testmode runs. The clock tree and ECO changes
+move the layout, so its figures differ from 1.0's, and the run was made with SIGNOFF_RECORD=1.
+
+The first attempt, commit 08b25e1, reproduced run r13's layout byte for byte and then failed the
+rebuilt check on the order of rst_n's arcs in two models. The second attempt, commit 5aedbc3, gave
+SIGNOFF PASS with 30 checks passed, all 11 own checks passed, and the release run on its build gave
+SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (clean run of 5aedbc3)
+     - release 1.0 (clean run of 8b44aaa)
+   * - setup, func and mbist, slow
+     - +0.224 ns
+     - +0.175 ns
+   * - hold, every mode and corner
+     - +0.049 ns (shift, fast); func and mbist +0.052 ns
+     - +0.038 ns (func and mbist, fast); shift +0.049 ns
+   * - worst clock pin at typical
+     - 105.7 ps
+     - 113.45 ps
+   * - power, IR drop
+     - 171.09 mW; 1.179% VDD, 0.923% VSS
+     - 171.1 mW; 1.178% VDD, 0.922% VSS
+   * - egress against the forwarded clock
+     - +0.767 ns setup (slow), +0.150 ns hold (fast)
+     - +0.419 ns setup (slow), +0.150 ns hold (fast)
+   * - macro clock advance
+     - 0.707 ns slow, 0.252 ns fast
+     - 0.565 ns slow, 0.200 ns fast
+
 Release 1.0
 ===========
 

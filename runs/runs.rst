@@ -320,6 +320,24 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - not run
      - not measured
+   * - clean 08b25e1
+     - 08b25e1, clean clone, make signoff (first attempt at release 1.1)
+     - GDS equal to r13's; sign-off stopped after the rebuilt check failed (2 models, arc order)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - 1,265,954 (its final database equals release 1.1's)
+   * - release 1.1
+     - 5aedbc3, clean clone, make signoff; release run after it (release commit e880681)
+     - GDS, full sign-off (SIGNOFF PASS, 30 passed)
+     - +0.224 (sign-off)
+     - 0
+     - +0.049 (sign-off, shift at fast)
+     - 0
+     - router 0, deck 0
+     - 1,265,954
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -331,7 +349,7 @@ runs in *First clock tree and routing*, *First sign-off run on a routed chip* an
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
 of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; the first release attempt (dae6fa3) in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*; the run of record at 8b44aaa and release 1.0 in
-*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*.
+*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*; the two clean runs of release 1.1 in *Release 1.1*.
 
 RTL freeze
 ==========

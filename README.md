@@ -7,29 +7,27 @@ groups move together), generates new pointers, and sends two STS-12 streams alig
 pulse. The core runs at 140 MHz at the slow corner, with an SPI host port, March C- memory BIST and full
 scan, in a 69-pad ring on a 2,580 um die.
 
-![routed chip, run of record](runs/route-record.png)
-
 ## Status
 
-The signed-off release is **release 1.0, commit 70e0149**. A clean `SIGNOFF_RECORD=1 make signoff` of
-commit 8b44aaa (the same design and flow) gave **SIGNOFF PASS** with 30 checks passed, and all 10 own
+The signed-off release is **release 1.1, commit e880681**. A clean `SIGNOFF_RECORD=1 make signoff` of
+commit 5aedbc3, started on an idle machine, gave **SIGNOFF PASS** with 30 checks passed, and all 11 own
 checks passed. `signoff run signoff/kingfisher.toml --release` on that build gave **SIGNOFF PASS** with
-31 checks passed. The figures below come from that run (runs/signoff.csv; record *Sign-off run of
-record at 8b44aaa, and release 1.0*). Earlier runs and releases are in runs/history.rst and
-runs/runs.rst. The RTL is frozen at commit a29ca5e.
+31 checks passed, the record check included. Commit e880681 adds only that run's runs/signoff.csv to 5aedbc3. The figures
+below come from that run (record *Release 1.1*). The RTL is frozen at commit a29ca5e.
 
-**Release 1.1 is not yet made.** Its changes are on main: the hand-off LEF and Liberty models with
-their check (`make handoff-views`, `make check-views`), the tree builder's clone renamed so that every
-SPEF reads back clean, a clock tree stage that repeats under load (the timing graph is rebuilt before
-the macro branch is measured, record *Clock tree stage repeats*), ECO driver buffers on nets that a
-macro drives, and the bench's new runs. The clock tree and ECO changes move the layout, so the
-figures below, which are release 1.0's, do not describe it. Development runs r12 and r13 took it through the flow (record
-*Layout runs r11 to r13*): on r13, setup is +0.224 ns, hold +0.049 ns and no electrical pin is over,
-on a sign-off of timing and electrical alone. The committed LEF and models are r13's database's. A clean `make
-signoff` of commit 08b25e1 reproduced r13's final database byte for byte, but its sign-off failed the
-rebuilt check: two models listed rst_n's arcs in another order. The model generator now orders each
-pin's arcs (record *Release 1.1*). A clean `make signoff` of the release commit and the release run
-are still to be made.
+Release 1.1 adds to release 1.0 (commit 70e0149):
+- the abstract LEF and the Liberty models at three corners, with `make check-views`;
+- a clock tree stage that repeats under load: the timing graph is rebuilt before the macro branch is
+  measured (record *Clock tree stage repeats*), which moves the layout;
+- ECO driver buffers on nets that a macro drives;
+- the tree builder's clone renamed, so that every SPEF reads back clean;
+- model arcs in a fixed order, so that a model built again equals the committed one;
+- two more bench runs.
+
+The clean run reproduced the layout of development run r13 byte for byte, from placement to the final
+database. Earlier runs and releases are in runs/history.rst and runs/runs.rst.
+
+![routed chip, release 1.1](runs/route-1.1.png)
 
 ## Targets and results
 
@@ -45,20 +43,20 @@ are still to be made.
 | mutants caught, draws of seeds 1, 2 and 3 | 26 of 30, 14 of 20 | 25 and 15, 25 and 18, 28 and 16 | seed 3 met; seeds 1 and 2 short by one over all modules |
 | size, logic cells (planned about 31,000) | at most 62,000 | 57,808 | met |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,156 um2 | met |
-| utilization of the area left by macros, halos and keep-out | 53% | 53.64% placed, 62.95% at the end | met (own check) |
-| core_clk setup at 140 MHz, func and mbist, slow | no violation | +0.175 ns | met |
-| hold in func, mbist and shift, every corner | no violation | +0.038 ns (func and mbist, fast); shift +0.049 ns | met |
-| shift (25 MHz) setup | no violation | +15.79 ns | met |
-| egress outputs against the forwarded clock | setup 5.8 ns, hold 1.0 ns budgets | +0.419 ns setup, +0.150 ns hold | met |
-| macro pins, every group, func and mbist, every corner | no violation, no exception | +0.877 ns setup, +0.038 ns hold; no pin reached by an exception | met (own check) |
+| utilization of the area left by macros, halos and keep-out | 53% | 53.64% placed, 62.92% at the end | met (own check) |
+| core_clk setup at 140 MHz, func and mbist, slow | no violation | +0.224 ns | met |
+| hold in func, mbist and shift, every corner | no violation | +0.052 ns (func and mbist, fast); shift +0.049 ns | met |
+| shift (25 MHz) setup | no violation | +15.83 ns | met |
+| egress outputs against the forwarded clock | setup 5.8 ns, hold 1.0 ns budgets | +0.767 ns setup, +0.150 ns hold | met |
+| macro pins, every group, func and mbist, every corner | no violation, no exception | +1.037 ns setup, +0.052 ns hold; no pin reached by an exception | met (own check) |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each | met (own check) |
-| macro clock advance | about 1.0 ns at slow | 0.565 ns slow, 0.200 ns fast | short; macro input hold met |
+| macro clock advance | about 1.0 ns at slow | 0.707 ns slow, 0.252 ns fast | short; macro input hold met |
 | slew, load and fanout | Liberty and macro limits | no pin over | met |
-| clock-pin slew at the typical corner | at most 150 ps | 113.45 ps | met |
+| clock-pin slew at the typical corner | at most 150 ps | 105.7 ps | met |
 | routing, antenna | clean | 0 violations, 0 nets over | met |
 | no signal net above Metal5 | Metal5 | none above | met (own check) |
-| power and static IR drop | at most 3% | 171.1 mW; 1.178% VDD, 0.922% VSS | met |
-| BIST power and its IR drop | at most 3% | 154.6 mW against 134.0 mW; 1.967% VDD, 1.617% VSS | met (own check) |
+| power and static IR drop | at most 3% | 171.1 mW; 1.179% VDD, 0.923% VSS | met |
+| BIST power and its IR drop | at most 3% | 154.5 mW against 134.0 mW; 1.958% VDD, 1.625% VSS | met (own check) |
 | DRC (kit deck with extra rules, density) and LVS | clean | 0 (863 rules); 25 of 25 | met |
 | scan: eight chains within 10%, lockups, shift simulation | balanced, every chain flushed | 1,118 to 1,122 registers, 10 lockups, all flushed | met (own checks) |
 | macro functional ports under test | every stuck-at fault at the pins | 1,770 detected, 798 redundant, none missed | met (own check) |
@@ -69,14 +67,15 @@ are still to be made.
 None of these is a sign-off miss. Details are in runs/history.rst (*Open items in detail*) and
 doc/test.rst (*Known gaps in verification*).
 
-- Release 1.1 needs its clean run and release run; the figures above are release 1.0's.
 - The ECO routes the whole chip again (36 minutes); three ways of keeping wires failed.
 - A stricter copy of the kit's antenna deck marks gates inside three SRAM macros, behind address and
   enable pins, at cumulative ratios of 204 to 275 against 200; the kit's deck and the router's check
   pass them (record *Probes: the ECO's timing graph, and antennas at the macro inputs*). Diodes at the
   macro inputs would move the layout.
 - The macro clock advance is short of the planned 1.0 ns, and no regional clock trees were built.
-- Margins are thin on bank 4's BIST address pins (hold) and on egress 0 pointer[50..59] (setup).
+- Margins are thin: hold +0.049 to +0.052 ns at the fast corner (shift: SPI request_data to
+  access_data; func: bank 3 A_ADDR[3]; mbist: bank 5 A_BIST_ADDR[3]), setup +0.224 ns on egress 0
+  pointer[50..59].
 - Mutant draws of seeds 1 and 2 catch 25 of 30 over all modules, one short of 26, after two rounds of
   bench work (record *Mutant draws of seeds 1 to 3*). The mutant check simulates a flat netlist, so a
   bench observes only the chip's pins. In the second round two survivors changed a pin, and only where
