@@ -88,7 +88,8 @@ macro-pins:
 		status=$$?; cat $(MACRO_PINS_OUT)/macro_pins.txt; exit $$status
 
 # timing ECO at the sign-off's parasitics: the egress pins of its input timed one corner at a time, hold
-# under the shift and then the functional constraints, then the functional repair and the routing; reads the routed and filled database and writes 5_route.odb
+# under the shift and then the functional constraints, then the functional repair and the routing, then the
+# setup guard on that routing's extraction; reads the routed and filled database and writes 5_route.odb
 # again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
 # was measured on (x2e), since detailed routing depends on the thread count.
 .PHONY: eco
@@ -112,8 +113,11 @@ eco:
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
 		ECO_MODE=extract ECO_INPUT=5_4_eco_hold.odb ECO_SPEF=$(RESULTS)/5_4_eco_func_before.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
-		ECO_MODE=func ECO_INPUT=5_4_eco_hold.odb ECO_OUTPUT=5_route.odb \
+		ECO_MODE=func ECO_INPUT=5_4_eco_hold.odb ECO_OUTPUT=5_5_eco.odb \
 		ECO_SPEF=$(RESULTS)/5_4_eco_func_before.spef
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_setup \
+		ECO_MODE=setup ECO_INPUT=5_5_eco.odb ECO_OUTPUT=5_route.odb \
+		ECO_SPEF=$(RESULTS)/5_4_eco_func_after.spef
 	$(MAKE) --no-print-directory route-reports
 
 # final database and the flow's own stream, then seal ring and fill (flow/gds.mk)

@@ -99,6 +99,12 @@ export ECO_EGRESS_SETUP = 1.0
 # guard's changes keep hold through each changed cell at ECO_GUARD_HOLD ns or more.
 export ECO_SETUP_GUARD = 0.5
 export ECO_GUARD_HOLD = 0.15
+# The last ECO session sizes up the cells of each path under this slack (ns) on the routed extraction. In
+# run g2 the functional session's input had 478 nets without wires (left by the hold sessions), whose
+# pin-only parasitics read the host read-select paths at +0.790 ns; routed, they read -0.256 ns. The
+# guard's 0.1 ns covers the rerouting of the resized cells' own nets and the flow's 30 ps correlation
+# with the sign-off (make correlate).
+export ECO_FINAL_GUARD = 0.1
 # register clock pins over this slew at the slow corner on the ECO's input get a clock buffer of their own (ns)
 export ECO_CLOCK_SLEW = 0.15
 

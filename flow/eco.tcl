@@ -5,6 +5,8 @@
 #                     setup guard on the extraction
 #   ECO_MODE=func     slew, load and setup repair under the functional constraints at global-route
 #                     estimates, then routing of the whole design
+#   ECO_MODE=setup    the setup guard on the routed database's extraction, then routing of the whole design
+#                     from the guides, new only for the nets that it changed
 # Extraction reorders the database's wires and drops the router's patches, so the repair sessions read
 # the SPEF of an extraction session and never extract before they write the database.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -400,8 +402,7 @@ proc kf_guard_try { inst_name pin_name end_name masters } {
   return ""
 }
 
-proc kf_setup_guard { } {
-  set guard $::env(ECO_SETUP_GUARD)
+proc kf_setup_guard { guard } {
   set ends [lmap path [find_timing_paths -scenes slow -path_delay max -slack_max $guard \
     -group_path_count 10000 -endpoint_path_count 1] { get_full_name [get_property $path endpoint] }]
   set changed 0
@@ -468,6 +469,23 @@ proc kf_setup_guard { } {
 }
 
 set before [snapshot $block]
+if { $mode == "setup" } {
+  # The functional session repairs setup on global-route estimates and then routes every net again, and
+  # long nets can come out slower than estimated: in run g2 the host registers' read-select paths read
+  # +0.790 ns on the extraction before that session and -0.256 ns on the one after it (a nand2_1 into a
+  # 909 um wire, a buf_2 into 337 fF across a net 1,100 um wide). This session reads the routed
+  # database's own extraction, sizes up the cells of each path under ECO_FINAL_GUARD with the setup guard
+  # (which keeps hold through each changed cell), and routes the design again from the guides, which change
+  # only for the nets of the cells that changed or moved.
+  set guard_changed [kf_setup_guard $::env(ECO_FINAL_GUARD)]
+  say "eco $mode: setup guard changed $guard_changed cells"
+  if { $guard_changed == 0 } {
+    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+    summary after
+    exit
+  }
+}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -497,10 +515,10 @@ if { $mode in {shift hold} } {
     # next to its driver, which then drives the wire
     kf_buffer_remaining $block
     set_case_analysis 0 [get_ports test_mode]
-    say "eco $mode: setup guard changed [kf_setup_guard] cells"
+    say "eco $mode: setup guard changed [kf_setup_guard $::env(ECO_SETUP_GUARD)] cells"
     kf_egress_delay $block
   }
-} else {
+} elseif { $mode == "func" } {
   # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
   # the extracted parasitics it saw its own new nets without any (EST-0027), so it split a fanout of 9
   # under a buf_1 in run s2 and took a path from +0.757 ns to -0.134 ns.
@@ -579,11 +597,15 @@ if { $mode in {shift hold} } {
   exit
 }
 
-# Every signal and clock wire is cleared, and the whole design is routed again from the guides. Keeping
+# In the functional session every signal and clock wire is cleared, and the whole design is routed again from the guides. Keeping
 # the wires of the unchanged nets does not keep their routes: in run x2 (databases never written after
 # an extraction) the detailed router's first pass routed every net again, 20,702 violations against
 # 22,500 in a full route, and it stopped on pins that kept wires left without an access point
 # (DRT-1231), on nets that the ECO had not changed.
+# The setup session does the same: with only its changed nets' wires cleared (13 nets), the router still
+# routed every net again from its guides and stopped on a macro pin without an access point (DRT-1231 at
+# bank 0 B_DIN[0], a net that it had not changed). The guides of the unchanged nets are those of the
+# functional session's routing, which the setup session's extraction read.
 set cleared 0
 foreach net [$block getNets] {
   if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
