@@ -5,8 +5,8 @@
 #                     setup guard on the extraction
 #   ECO_MODE=func     slew, load and setup repair under the functional constraints at global-route
 #                     estimates, then routing of the whole design
-#   ECO_MODE=setup    the setup guard on the routed database's extraction, then routing of the whole design
-#                     from the guides, new only for the nets that it changed
+#   ECO_MODE=setup    slew and load repair and the setup guard on the routed database's extraction, then
+#                     routing of the whole design from the guides, new only for the nets that it changed
 # Extraction reorders the database's wires and drops the router's patches, so the repair sessions read
 # the SPEF of an extraction session and never extract before they write the database.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -90,6 +90,98 @@ proc kf_liberty_load_limits { lib } {
   return $limits
 }
 
+# Input pins' slew limits in a Liberty file, as a dict of "cell/pin" (a bus by its own name) to ns, with
+# "cell/*" for the library's default
+proc kf_liberty_slew_limits { lib } {
+  set limits {}
+  set default ""
+  set cell ""
+  set group ""
+  set group_depth -1
+  set depth 0
+  set channel [open $lib]
+  while { [gets $channel line] >= 0 } {
+    if { [regexp {^\s*default_max_transition\s*:\s*"?([0-9.eE+-]+)} $line -> value] } {
+      set default $value
+    } elseif { [regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell] } {
+      if { $default != "" } {
+        dict set limits $cell/* $default
+      }
+    } elseif { $cell != "" && $group == "" && [regexp {^\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> kind group] } {
+      set group_depth $depth
+    } elseif { $group != "" && $depth == $group_depth + 1 \
+      && [regexp {^\s*max_transition\s*:\s*"?([0-9.eE+-]+)} $line -> value] } {
+      dict set limits $cell/$group $value
+    }
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if { $group != "" && $depth <= $group_depth } {
+      set group ""
+    }
+  }
+  close $channel
+  if { [dict size $limits] == 0 } {
+    utl::error FLW 953 "no slew limit found in $lib"
+  }
+  return $limits
+}
+
+# Macro input pins whose slew at the slow corner lies within ECO_DRIVE_MARGIN percent of the macro's own
+# limit. repair_design's slew margin does not reach them: in run g3, repair_design -slew_margin 20 on
+# the extraction left bank 5's A_MEN at 0.566 ns against 0.5952, and the routing that followed took it
+# to 0.603 ns.
+proc kf_macro_inputs_near_limit { } {
+  set scale [expr {1.0 - $::env(ECO_DRIVE_MARGIN) / 100.0}]
+  # each macro's slow Liberty, found by the macro's name at the head of the file's
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getType] == "BLOCK" } {
+      dict set masters [[$inst getMaster] getName] 1
+    }
+  }
+  set limits {}
+  foreach lib $::env(SLOW_LIB_FILES) {
+    foreach master [dict keys $masters] {
+      if { [string match ${master}_* [file tail $lib]] } {
+        set limits [dict merge $limits [kf_liberty_slew_limits $lib]]
+      }
+    }
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "BLOCK" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+        continue
+      }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if { $pin == "" } {
+        set pin [get_pins -quiet [kf_escaped $name]]
+      }
+      if { $pin == "" } {
+        utl::error FLW 954 "macro pin $name not found in the timing graph"
+      }
+      set port [regsub {\[[0-9]+\]$} [[$iterm getMTerm] getName] ""]
+      set key [$master getName]/$port
+      if { ![dict exists $limits $key] } {
+        set key [$master getName]/*
+      }
+      if { ![dict exists $limits $key] } {
+        utl::error FLW 955 "no slew limit for $name"
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if { $slew > [dict get $limits $key] * $scale } {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+
 # Pins over their slew or load limit at any corner, read from the STA's report. With ECO_DRIVE_MARGIN
 # percent, pins within that margin of their own limits at the slow corner count too, since the full
 # reroute that follows moves a long net's load by a few percent (run x3: egress 0 response_data[62] from
@@ -171,9 +263,12 @@ proc kf_delay_chain_nets { free } {
 # at 0.61 ns against 0.595, on the ECO's input and after the repair alike), and a macro output over its
 # 64 fF (run r12, bank 4's B_DOUT[8] on a 2-pin net at 76 fF on the hold session's extraction and 74.6 fF
 # at sign-off). A macro's buffer goes at the driving pin. Nets at pads are left to the repair.
-proc kf_buffer_remaining { block } {
+proc kf_buffer_remaining { block { extra {} } } {
   set nets {}
-  foreach name [kf_electrical_violators] {
+  foreach name [lsort -unique [concat [kf_electrical_violators] $extra]] {
+    # a macro input from the extra list keeps its antenna diode (flow/macro_diodes.tcl) on the macro's
+    # side of the buffer; the violators' nets keep the rule of the hold session
+    set near [expr {$name in $extra}]
     set pin [get_pins -quiet $name]
     if { $pin == "" } {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -197,7 +292,8 @@ proc kf_buffer_remaining { block } {
     set driver ""
     foreach iterm [$db_net getITerms] {
       set master [[$iterm getInst] getMaster]
-      if { [$master getType] != "CORE" && [$master getType] != "BLOCK" } {
+      set type [$master getType]
+      if { $type != "CORE" && $type != "BLOCK" && !($near && $type == "CORE_ANTENNACELL") } {
         set standard 0
       }
       if { [$iterm isOutputSignal] } {
@@ -206,6 +302,8 @@ proc kf_buffer_remaining { block } {
     }
     if { $standard && $driver != "" } {
       dict set nets [$db_net getName] $driver
+    } elseif { $near } {
+      utl::warn FLW 956 "macro input $name gets no buffer: its net has a cell other than a standard cell or a diode"
     }
   }
   set count 0
@@ -469,23 +567,6 @@ proc kf_setup_guard { guard } {
 }
 
 set before [snapshot $block]
-if { $mode == "setup" } {
-  # The functional session repairs setup on global-route estimates and then routes every net again, and
-  # long nets can come out slower than estimated: in run g2 the host registers' read-select paths read
-  # +0.790 ns on the extraction before that session and -0.256 ns on the one after it (a nand2_1 into a
-  # 909 um wire, a buf_2 into 337 fF across a net 1,100 um wide). This session reads the routed
-  # database's own extraction, sizes up the cells of each path under ECO_FINAL_GUARD with the setup guard
-  # (which keeps hold through each changed cell), and routes the design again from the guides, which change
-  # only for the nets of the cells that changed or moved.
-  set guard_changed [kf_setup_guard $::env(ECO_FINAL_GUARD)]
-  say "eco $mode: setup guard changed $guard_changed cells"
-  if { $guard_changed == 0 } {
-    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-    summary after
-    exit
-  }
-}
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -518,6 +599,25 @@ if { $mode in {shift hold} } {
     say "eco $mode: setup guard changed [kf_setup_guard $::env(ECO_SETUP_GUARD)] cells"
     kf_egress_delay $block
   }
+} elseif { $mode == "setup" } {
+  # The functional session repairs setup on global-route estimates and then routes every net again, and
+  # long nets can come out slower than estimated: in run g2 the host registers' read-select paths read
+  # +0.790 ns on the extraction before that session and -0.256 ns on the one after it (a nand2_1 into a
+  # 909 um wire, a buf_2 into 337 fF across a net 1,100 um wide). This session reads the routed
+  # database's own extraction and sizes up the cells of each path under ECO_FINAL_GUARD with the setup
+  # guard, which keeps hold through each changed cell. Its routing moves nets again, so slew and load get
+  # the hold session's margins here too, and the macro inputs within ECO_DRIVE_MARGIN of their own slew
+  # limit a buffer at their driver: in run g3 without them, bank 5's A_MEN went from 0.566 ns to 0.603 ns
+  # against the macro's 0.5952 (a nor2b_1 into 22 fF).
+  unset_case_analysis [get_ports test_mode]
+  kf_delay_chain_nets 0
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  kf_delay_chain_nets 1
+  set near [kf_macro_inputs_near_limit]
+  say "eco $mode: [llength $near] macro inputs within $::env(ECO_DRIVE_MARGIN)% of their slew limit"
+  kf_buffer_remaining $block $near
+  set_case_analysis 0 [get_ports test_mode]
+  say "eco $mode: setup guard changed [kf_setup_guard $::env(ECO_FINAL_GUARD)] cells"
 } elseif { $mode == "func" } {
   # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
   # the extracted parasitics it saw its own new nets without any (EST-0027), so it split a fanout of 9

@@ -1,5 +1,5 @@
-Clock gating: runs g1 and g2
-============================
+Clock gating: runs g1 to g3
+===========================
 
 The clock gating of release 1.2 clocks 4,890 of the chip's registers through 164 ``clock_gate``
 wrappers (commit 0ce79a8, document *Kingfisher-PPX specification*, section *Clock gating*). Every
@@ -179,4 +179,58 @@ them for these gates.
 Later checks of the same run passed: lvs 25 of 25, macros 11 of 11, routing 4 of 4, ir 2 of 2, rtl 6
 of 6, gatesim 22 of 22 (the gated netlists in every bench run) and mutants 2 of 2. The DRC and the
 levels, goals, faults and record checks were still running at 11:23, 75 minutes into the run, when
-this record was written, so the run has no verdict here.
+the run was stopped, so the run has no verdict. The DRC alone,
+``signoff run signoff/kingfisher.toml --only drc -j 8 -D variant=g2 --out build/so-g2-drc``, passed
+on g2's GDS (815 markers where a bond pad meets its I/O cell, inside the kit's black boxes, not
+counted).
+
+Run g3: the setup misses of g2
+------------------------------
+
+The four read-select endpoints read +0.790 ns (read_select[2]) on the extraction that the ECO's
+functional session started from, and -0.256 ns on the one after its routing. That session's input
+had 478 signal nets without wires, the nets that the shift and hold sessions had changed and left for
+it to route; the extraction gave them their pins' load only. Two of them lay on the worst path:
+net33638, the 1,100 um wide fanout net of fanout33639 (337 fF once routed), and its driver's input
+net. The functional session repairs at global-route estimates, which read the whole path +0.130 ns
+after its three resizes, and then routes every net again.
+
+A last ECO session (ECO_MODE=setup, ``make eco``; flow/eco.tcl) now reads the routed database's own
+extraction and
+
+- sizes up the cells of each path under ECO_FINAL_GUARD = 0.1 ns at slow with the setup guard, which
+  keeps each change only if the endpoint gains 5 ps and hold through the changed cell stays at 0.15
+  ns or above;
+- repeats the hold session's slew and load repair at its margins (repair_design at 20%, and a buf_8
+  at the driver of each pin within ECO_DRIVE_MARGIN = 15% of its load limit);
+- puts a buf_8 at the driver of each macro input within 15% of the macro's own slew limit, diode and
+  all, since repair_design's slew margin does not reach those pins;
+- and routes the whole design again from the guides, which change only for the nets that it touched.
+
+Three tries on g2's routed database, in variant g3:
+
+- Clearing only the changed nets' wires (13 nets) did not keep the rest: the router read all 732,569
+  guides, routed every net again, and stopped on DRT-1231 at bank 0's B_DIN[0], a pin that it had not
+  touched. Every wire is now cleared, as in the functional session.
+- With the guard alone, the session resized five cells (u_host_regs/_4853_ nand2_1 to nand2_2,
+  place27343 buf_1 to buf_8, place25879 buf_4 to buf_8, _4731_ nor3_1 to nor3_2 and fanout33640
+  buf_1 to buf_8) and ended at setup +0.359 ns and hold +0.054 ns at the sign-off's parasitics. The
+  sign-off's electrical check then failed on bank 5's A_MEN at 0.6027 ns against the macro's 0.5952:
+  a nor2b_1 into 22 fF, at 0.566 ns before the session's routing. repair_design -slew_margin 20 on the
+  same extraction, tried alone, left it at 0.566 ns.
+- The third try adds the macro-input buffers (bank 5 A_MEN and bank 1 B_BIST_MEN, the two inputs
+  within 15% of 0.5952 ns) and the load repair (five more buffers).
+
+The timing models in handoff/ are written from the final database. Between g2's database and the
+first g3 try, the three Liberty models differed by more than the 1% that the sign-off's rebuilt
+check allows in 25 to 29 entries (the rst_n and spi_cs_n constraints, eg_clk's clock to output; for
+example rst_n's rise constraint at slow, -0.737 against -0.701 ns), so the models are taken from the
+run whose routing is final, and the clean run must repeat that routing.
+
+The third try ended at setup +0.233 ns at slow and hold +0.059 ns at fast on the flow's extraction
+(``eco setup after`` in its log). On its GDS and final database,
+``signoff run signoff/kingfisher.toml --only slack,electrical,clocks,rebuilt,lock -j 8 -D variant=g3
+--out build/so-g3`` passed all five: slack 57 of 57 (setup +0.233 ns, hold +0.053 ns), electrical 28
+of 28, clocks 33 of 33, rebuilt 7 of 7 with the models that ``make handoff-tables handoff-views`` wrote
+from it (committed in handoff/), and lock. The other checks were not run on g3; the clean run of the
+release candidate runs them all. Picture: runs/route-g3.png.

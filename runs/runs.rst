@@ -356,6 +356,15 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - 1,064,095 placed (52.89%); 1,219,796 at the end
+   * - g3
+     - fdc723f and later (ECO setup session), from g2's functional ECO session
+     - GDS, sign-off of slack, electrical, clocks, rebuilt and lock only (all passed)
+     - +0.233 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0
+     - router 0
+     - not measured
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -367,7 +376,7 @@ runs in *First clock tree and routing*, *First sign-off run on a routed chip* an
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
 of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; the first release attempt (dae6fa3) in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*; the run of record at 8b44aaa and release 1.0 in
-*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*; the two clean runs of release 1.1 in *Release 1.1*; g1 and g2 in *Clock gating: runs g1 and g2*.
+*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*; the two clean runs of release 1.1 in *Release 1.1*; g1 to g3 in *Clock gating: runs g1 to g3*.
 
 RTL freeze
 ==========

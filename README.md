@@ -37,7 +37,7 @@ other figure of release 1.1 held. The RTL freeze is reopened for this job only, 
 reason, and is closed again when release 1.2 is signed off. The chip bench is locked at release 1.1's
 (tb/), and open items stand in tb/pending, the project's one pending list.
 
-Done so far (records *Clock gating: runs g1 and g2*, and the specification's section *Clock
+Done so far (records *Clock gating: runs g1 to g3*, and the specification's section *Clock
 gating*):
 
 - 164 ``clock_gate`` wrappers clock 4,890 registers, about the plan's 4,800. Each enable is the OR of
@@ -55,7 +55,7 @@ gating*):
 - 276 antenna diodes sit at the macro address and enable inputs.
 
 Development run g2 (RTL 603751a, flow b354a0d) reached the GDS, and `signoff run` judged it
-(record *Clock gating: runs g1 and g2*; picture runs/route-g2.png):
+(record *Clock gating: runs g1 to g3*; picture runs/route-g2.png):
 
 | figure | limit | release 1.1 | run g2 |
 |---|---|---|---|
@@ -77,26 +77,27 @@ LVS (25 of 25), routing, IR, the macro and RTL checks, the gate-level simulation
 mutants of the same run passed. Its DRC, goal and record checks had not finished when this was
 written, so g2 has no sign-off verdict here. CI's checks pass on this commit's code (a dry run of 0f81427: 10 of 10).
 
+Run g3 (record *Clock gating: runs g1 to g3*; picture runs/route-g3.png) took g2's routed database
+through a last ECO session, which reads the routed extraction, sizes up the cells of each path under
+0.1 ns of setup (hold kept through each change), buffers the macro inputs within 15% of their own slew
+limit, and routes again. The misses of g2 came from 478 nets that the hold sessions had left without
+wires, which the functional session's extraction read at their pins' load only. On g3's final database
+the sign-off's slack (setup +0.233 ns, hold +0.053 ns), electrical (28 of 28), clocks, rebuilt (the
+models in handoff/ are g3's) and lock checks passed; the rest were not run on g3.
+
 Open for release 1.2:
-- Setup misses by 0.256 ns at slow on four read-select endpoints of the host registers, in func and
-  mbist. Both ends hang on channel 0's clock tree (launch 2.67 ns, capture 2.71 ns); the data path
-  takes 6.26 ns through weakly driven long nets, among them a nand2_1 into 186 fF (1.35 ns) and a
-  buf_2 into 337 fF, which the ECO's repair at global-route estimates left. The read select was the
-  worst path at placement in g1 (-0.555 ns) and within +0.026 ns in g2.
 - The channel clock trees land about 0.37 ns after the rest of the core tree at slow, and the gated
   branches make the skew inside each region 0.25 to 0.76 ns (1st to 99th percentile), against 0.05
-  to 0.11 ns in release 1.1.
+  to 0.11 ns in release 1.1 (figures of g2).
 - The stricter antenna deck of the record *Probes: the ECO's timing graph, and antennas at the macro
   inputs*, run on g2's 6_final.gds, marks no gate in banks 0, 1 and 3 any more, but six gate pairs
   behind bank 4's pin edge at cumulative ratios of 202.5 to 243.9 and one pair in a standard cell at
   200.8, against 200. The diodes stand 44 um from the pins, outside the macro halo, and the deck sees
   no diode on those nets below Metal3. The kit's deck and the sign-off's antenna check pass.
 - The macro clock advance is shorter than release 1.1's; macro input hold is met.
-- The timing models in handoff/ are release 1.1's; the gated layout's are written once it is final.
 - No clean `make signoff` of release 1.2 has run.
 
-Release 1.2 is not signed off: no clean ``make signoff`` of it has run, and tb/pending lists what is
-open.
+Release 1.2 is not signed off: no clean ``make signoff`` of it has run.
 
 ## Targets and results of release 1.1
 
