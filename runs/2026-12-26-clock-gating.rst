@@ -234,3 +234,10 @@ The third try ended at setup +0.233 ns at slow and hold +0.059 ns at fast on the
 of 28, clocks 33 of 33, rebuilt 7 of 7 with the models that ``make handoff-tables handoff-views`` wrote
 from it (committed in handoff/), and lock. The other checks were not run on g3; the clean run of the
 release candidate runs them all. Picture: runs/route-g3.png.
+
+The stricter antenna deck (as for g2, 18 minutes at four threads) on g3's 6_final.gds marks the same
+seven gate pairs as on g2: six behind bank 4's pin edge at cumulative Metal1 to Metal3 ratios of
+202.5, 207.2, 208.3, 217.1, 228.6 and 243.9, and the standard-cell pair at (435, 2050) um at 200.8,
+against 200. Two of them, at (1288, 1814) and (1315, 1810) um, stand above the 220 that the kit's own
+deck leaves to judgement; banks 0, 1 and 3 stay clean. The kit's deck and the sign-off's antenna check
+pass g2 (g3's sign-off antenna check was not run).

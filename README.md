@@ -95,9 +95,12 @@ Open for release 1.2:
   200.8, against 200. The diodes stand 44 um from the pins, outside the macro halo, and the deck sees
   no diode on those nets below Metal3. The kit's deck and the sign-off's antenna check pass.
 - The macro clock advance is shorter than release 1.1's; macro input hold is met.
-- No clean `make signoff` of release 1.2 has run.
+- No clean `make signoff` of release 1.2 has finished.
 
-Release 1.2 is not signed off: no clean ``make signoff`` of it has run.
+Release 1.2 is not signed off. The release candidate is commit e9904e1 (g3's flow, its models in
+handoff/, tb/pending empty). A clean ``SIGNOFF_RECORD=1 make signoff`` of it started on an idle
+machine at 14:59. Its synthesis, floorplan, placement, tree and routing databases equal g2's byte for
+byte, and it was in its ECO when this was written, so it has no verdict yet.
 
 ## Targets and results of release 1.1
 
