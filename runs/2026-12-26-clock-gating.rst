@@ -239,5 +239,17 @@ The stricter antenna deck (as for g2, 18 minutes at four threads) on g3's 6_fina
 seven gate pairs as on g2: six behind bank 4's pin edge at cumulative Metal1 to Metal3 ratios of
 202.5, 207.2, 208.3, 217.1, 228.6 and 243.9, and the standard-cell pair at (435, 2050) um at 200.8,
 against 200. Two of them, at (1288, 1814) and (1315, 1810) um, stand above the 220 that the kit's own
-deck leaves to judgement; banks 0, 1 and 3 stay clean. The kit's deck and the sign-off's antenna check
+deck leaves to judgement; both lie inside bank 4's macro about 50 um above its pin edge, nearest to
+B_ADDR[4], B_ADDR[5] and B_BIST_ADDR[5], and to A_ADDR[2], A_BIST_ADDR[2] and A_BIST_ADDR[3]. Banks
+0, 1 and 3 stay clean. The kit's deck and the sign-off's antenna check
 pass g2 (g3's sign-off antenna check was not run).
+
+Clean run of the release candidate
+----------------------------------
+
+Commit e9904e1 (g3's flow, its models in handoff/, tb/pending empty) was cloned afresh, and
+``SIGNOFF_RECORD=1 make signoff`` started in the clone at 14:59 on an idle machine. Its databases from
+synthesis through the ECO's functional session (5_5_eco.odb) equal g2's byte for byte. Its setup
+session ended at setup +0.233 ns, hold +0.059 ns on the flow's extraction, as g3's did, and its routed
+database (5_route.odb) equals g3's. The run was writing the final database at 18:17, when this record
+was last written; its sign-off step, own checks and the release run that follows had not run.

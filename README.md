@@ -99,8 +99,9 @@ Open for release 1.2:
 
 Release 1.2 is not signed off. The release candidate is commit e9904e1 (g3's flow, its models in
 handoff/, tb/pending empty). A clean ``SIGNOFF_RECORD=1 make signoff`` of it started on an idle
-machine at 14:59. Its synthesis, floorplan, placement, tree and routing databases equal g2's byte for
-byte, and it was in its ECO when this was written, so it has no verdict yet.
+machine at 14:59. Its databases equal g2's byte for byte through the functional ECO session, and its
+routed database after the ECO's setup session (5_route.odb, at 18:10) equals g3's. It was writing the
+final database when this was written, so it has no verdict yet.
 
 ## Targets and results of release 1.1
 
