@@ -251,5 +251,11 @@ Commit e9904e1 (g3's flow, its models in handoff/, tb/pending empty) was cloned 
 ``SIGNOFF_RECORD=1 make signoff`` started in the clone at 14:59 on an idle machine. Its databases from
 synthesis through the ECO's functional session (5_5_eco.odb) equal g2's byte for byte. Its setup
 session ended at setup +0.233 ns, hold +0.059 ns on the flow's extraction, as g3's did, and its routed
-database (5_route.odb) equals g3's. The run was writing the final database at 18:17, when this record
-was last written; its sign-off step, own checks and the release run that follows had not run.
+database (5_route.odb) equals g3's. Its hand-off tables, LEF and three
+models equal the committed ones byte for byte. Its sign-off step started at about 18:26; by 19:04, 23
+checks had passed and none had failed (lock, rebuilt, design, size, structure, antenna, equiv, bench,
+placement, crossings, grid, coverage, parasitics, electrical, slack, corners, constrained, clocks, sdc,
+exceptions, lvs, routing, power). Its power/instances.tsv sums to 118.45 mW, 43.97 mW of it in the pad
+cells, so 74.47 mW in the core. DRC, gatesim, mutants, macros, ir, rtl, goals and record had not
+reported when this record was last written, and neither the own checks nor the release run had
+started.

@@ -100,8 +100,13 @@ Open for release 1.2:
 Release 1.2 is not signed off. The release candidate is commit e9904e1 (g3's flow, its models in
 handoff/, tb/pending empty). A clean ``SIGNOFF_RECORD=1 make signoff`` of it started on an idle
 machine at 14:59. Its databases equal g2's byte for byte through the functional ECO session, and its
-routed database after the ECO's setup session (5_route.odb, at 18:10) equals g3's. It was writing the
-final database when this was written, so it has no verdict yet.
+routed database after the ECO's setup session (5_route.odb, at 18:10) equals g3's, and the views it
+built equal the committed ones. Its sign-off step started at about 18:26. By 19:04, 23 checks had
+passed and none had failed: lock, rebuilt, design, size, structure, antenna, equiv, bench, placement,
+crossings, grid, coverage, parasitics, electrical, slack, corners, constrained, clocks, sdc, exceptions,
+lvs, routing and power. Its instance power table sums to 74.47 mW in the core (118.45 mW total, 43.97
+mW in the pads). DRC, gatesim, mutants, macros, ir, rtl, goals and record were still running or not
+yet started, so the run has no verdict here, and the release run had not started.
 
 ## Targets and results of release 1.1
 
