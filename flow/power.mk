@@ -7,3 +7,11 @@ POWER_OUT ?= $(CURDIR)/build/power
 
 power-bist:
 	python3 scripts/power_bist.py --odb $(POWER_ODB) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) --out $(POWER_OUT)
+
+# the sign-off's power table by group (pad, macro, clock, sequential, combinational), with the final
+# netlist for the clock network; SIGNOFF_POWER is the sign-off run's power folder
+SIGNOFF_POWER ?= $(CURDIR)/build/signoff/kingfisher/power
+.PHONY: power-groups
+
+power-groups:
+	python3 scripts/power_groups.py $(SIGNOFF_POWER)/instances.tsv $(RESULTS)/6_final.v
