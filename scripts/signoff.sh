@@ -59,6 +59,7 @@ step macro-pins make --no-print-directory macro-pins FLOW_VARIANT="$variant" SIG
 step ram-test make --no-print-directory ram-test FLOW_VARIANT="$variant" RAM_TEST_NETLIST="$results/6_final.v"
 step reset-xcheck make --no-print-directory reset-xcheck
 step power-bist make --no-print-directory power-bist FLOW_VARIANT="$variant"
+step power-groups make --no-print-directory power-groups FLOW_VARIANT="$variant" SIGNOFF_POWER=build/signoff/kingfisher/power
 step views make --no-print-directory check-views FLOW_VARIANT="$variant" SIGNOFF_TIMING=build/signoff
 step handoff make --no-print-directory handoff FLOW_VARIANT="$variant"
 

@@ -175,7 +175,7 @@ which is the project's sign-off.
 | `make ci` | the test command: lock, pytest suites, unit benches, the clock gating proof, bench, coverage and mutants, flow to placement, floorplan and scan checks, early sign-off (about 20 minutes) |
 | `make signoff` | the whole chip from a clean checkout to GDS, `signoff run`, and the own checks (about four hours; `SIGNOFF_RECORD=1` records runs/signoff.csv) |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, results under build/flow |
-| `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `correlate`, `macro-pins`, `check-views` | the own checks |
+| `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `power-groups`, `correlate`, `macro-pins`, `check-views` | the own checks |
 | `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL, the gates taken as enables |
 | `make gate-activity` | the fraction of core cycles in which each clock gate is open, in the chip bench's workload run |
 | `make hold-slacks`, `scripts/hold_residue.py` | hold slack of every endpoint at a stage, and the loss between the tree stage and the routed layout |
