@@ -259,3 +259,18 @@ exceptions, lvs, routing, power). Its power/instances.tsv sums to 118.45 mW, 43.
 cells, so 74.47 mW in the core. DRC, gatesim, mutants, macros, ir, rtl, goals and record had not
 reported when this record was last written, and neither the own checks nor the release run had
 started.
+
+That sign-off step was stopped at 19:05, when the working session ended. At 19:26 the steps of
+scripts/signoff.sh after its build loop were started again on the same build: by 19:30 lock, rebuilt,
+design, size, structure, placement, crossings, equiv, bench and antenna had passed again. The machine
+was then shut down, and the clone with its build was lost, so this run has no verdict.
+
+Second clean run: commit bb0a849
+--------------------------------
+
+Commit bb0a849 adds to e9904e1 the instance power grouping (``make power-groups``, with its pytest
+case), run by ``make signoff`` as an own check after the BIST power check, and documents only; its
+RTL, constraints, flow scripts and hand-off views are those of e9904e1. A clean clone of it started
+``SIGNOFF_RECORD=1 make signoff`` at 20:01 on an idle machine (eight threads, the ECO's sessions at
+six). A CI dry run of the same commit started 30 s later, held to six other cores. The release run
+starts on the same build as soon as the sign-off step ends with SIGNOFF PASS, beside the own checks.

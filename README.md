@@ -97,16 +97,14 @@ Open for release 1.2:
 - The macro clock advance is shorter than release 1.1's; macro input hold is met.
 - No clean `make signoff` of release 1.2 has finished.
 
-Release 1.2 is not signed off. The release candidate is commit e9904e1 (g3's flow, its models in
-handoff/, tb/pending empty). A clean ``SIGNOFF_RECORD=1 make signoff`` of it started on an idle
-machine at 14:59. Its databases equal g2's byte for byte through the functional ECO session, and its
-routed database after the ECO's setup session (5_route.odb, at 18:10) equals g3's, and the views it
-built equal the committed ones. Its sign-off step started at about 18:26. By 19:04, 23 checks had
-passed and none had failed: lock, rebuilt, design, size, structure, antenna, equiv, bench, placement,
-crossings, grid, coverage, parasitics, electrical, slack, corners, constrained, clocks, sdc, exceptions,
-lvs, routing and power. Its instance power table sums to 74.47 mW in the core (118.45 mW total, 43.97
-mW in the pads). DRC, gatesim, mutants, macros, ir, rtl, goals and record were still running or not
-yet started, so the run has no verdict here, and the release run had not started.
+Release 1.2 is not signed off. A clean ``SIGNOFF_RECORD=1 make signoff`` of commit e9904e1 (g3's flow,
+its models in handoff/, tb/pending empty), started on an idle machine at 14:59, repeated g2's and g3's
+databases byte for byte and built views equal to the committed ones; its sign-off step had passed 23
+checks with none failed (among them slack, electrical, rebuilt, LVS, routing and power; core power 74.47
+mW by its instance table) when the machine was shut down, and its build was lost, so it has no verdict.
+The release candidate is now commit bb0a849, which adds only the ``make power-groups`` own check and
+documents to e9904e1. Its clean run started at 20:01 on an idle machine (record *Clock gating: runs g1
+to g3*).
 
 ## Targets and results of release 1.1
 
