@@ -175,6 +175,13 @@ reset-xcheck:
 gate-activity:
 	python3 tests/gate_activity/gate_activity.py
 
+# probe: each clock gate enable mutant of tests/cases/enable_mutants.json against every run of the chip
+# bench (about an hour at four mutants side by side); the survivors are listed in build/enable-mutants
+.PHONY: enable-mutants
+
+enable-mutants:
+	python3 tests/enable_mutants/enable_mutants.py --parallel 4 --jobs 1
+
 # hold slack of every endpoint under 1 ns, at the tree stage or on a routed database, for the residue
 # between the two (scripts/hold_residue.py)
 HOLD_ODB ?= 4_cts.odb

@@ -186,7 +186,8 @@ named by their ``+test=`` plusarg.
        the gated RTL is proved sequentially equivalent to the ungated RTL of release 1.1 with the
        gates taken as enables.
      - test=los and the alarm checks of the chip bench; ``make equiv``, which also fails when the
-       force_lop term is dropped from a record's enable (tests/test_equiv_gating.py)
+       force_lop term is dropped from a record's enable (tests/test_equiv_gating.py); ``make
+       enable-mutants``, in which the bench's resets run catches the same drop
    * - P2
      - high
      - The host starts the BIST with a one-cycle bist_start while the controller is IDLE, so a gate
@@ -196,7 +197,9 @@ named by their ``+test=`` plusarg.
      - The controller's enable is start, clear, any phase other than IDLE, or a BIST step pending.
        The bank BIST stages stay on the free clock.
      - test=bist and test=bist_fault, started in mid-traffic with the traffic checked after the run
-       ends; ``make equiv`` on mbist_controller
+       ends; ``make equiv`` on mbist_controller. In ``make enable-mutants`` the bench catches start
+       (bist) and clear (bist_fault) dropped, not the phases other than IDLE or bist_step dropped,
+       which stay open
    * - P3
      - high
      - A new map committed just after the egress frame start raises changed[5] for one cycle in

@@ -95,6 +95,13 @@ Open for release 1.2:
   200.8, against 200. The diodes stand 44 um from the pins, outside the macro halo, and the deck sees
   no diode on those nets below Metal3. The kit's deck and the sign-off's antenna check pass.
 - The macro clock advance is shorter than release 1.1's; macro input hold is met.
+- ``make enable-mutants`` (record *Probe: mutants of the clock gate enables*) gave 46 one-term mutants
+  of the enables to the locked chip bench: 29 caught; of the 17 survivors 8 are proved equivalent to
+  release 1.1, 8 differ from it at their module's pins and 1 is undecided (the BIST controller's
+  phases other than IDLE). The nine are open: the bench's runs do not show them (regroup_member of the
+  path records, the egress buffer's discard and read error terms, the second egress counter's clear,
+  bist_clear of the control registers, bist_step, the shadow map's write and the active map's changed
+  flags). ``make equiv`` fails on each of them.
 - No clean `make signoff` of release 1.2 has finished.
 
 Release 1.2 is not signed off. A clean ``SIGNOFF_RECORD=1 make signoff`` of commit e9904e1 (g3's flow,
@@ -176,6 +183,7 @@ which is the project's sign-off.
 | `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `power-groups`, `correlate`, `macro-pins`, `check-views` | the own checks |
 | `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL, the gates taken as enables |
 | `make gate-activity` | the fraction of core cycles in which each clock gate is open, in the chip bench's workload run |
+| `make enable-mutants` | probe: 46 one-term mutants of the clock gate enables, each against every run of the chip bench; caught or survived |
 | `make hold-slacks`, `scripts/hold_residue.py` | hold slack of every endpoint at a stage, and the loss between the tree stage and the routed layout |
 | `make handoff`, `make handoff-tables`, `make handoff-views` | every hand-off view in build/handoff; the committed tables; the LEF, timing models, netlists and SPEF alone, without emptying the folder |
 
