@@ -272,6 +272,45 @@ is 99.74 mW, 1.245 times the workload's, and its static drop is 1.450% on VDD an
 are the project's own figures; the sign-off's power check is in the record *Clock gating: runs g1 and
 g2*.
 
+Release 1.2 by sign-off
+-----------------------
+
+The sign-off's power check of release 1.2 (record *Release 1.2*, clean run of bb0a849) reads 118.45 mW
+on the whole of test=workload. ``make power-groups`` (scripts/power_groups.py) sums its per-instance
+table by group, with the clock network traced from the final netlist's clock pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18
+
+   * - group (mW)
+     - release 1.1 (e880681)
+     - release 1.2 (2f9b8d1)
+   * - pads
+     - 43.96
+     - 43.97
+   * - macro
+     - 6.50
+     - 6.50
+   * - clock network
+     - 62.74
+     - 35.54
+   * - sequential
+     - 50.34
+     - 24.85
+   * - combinational
+     - 7.55
+     - 7.58
+   * - total
+     - 171.09
+     - 118.45
+   * - core (total less pads)
+     - 127.13
+     - 74.47
+
+The same run's ``make power-bist`` gives a core power of 80.10 mW in the workload window and 99.76 mW
+in the BIST run, and a static drop of 1.450% on VDD and 1.008% on VSS at the BIST run's power.
+
 IR drop
 =======
 

@@ -274,3 +274,6 @@ RTL, constraints, flow scripts and hand-off views are those of e9904e1. A clean 
 ``SIGNOFF_RECORD=1 make signoff`` at 20:01 on an idle machine (eight threads, the ECO's sessions at
 six). A CI dry run of the same commit started 30 s later, held to six other cores. The release run
 starts on the same build as soon as the sign-off step ends with SIGNOFF PASS, beside the own checks.
+
+That run gave SIGNOFF PASS, all own checks passed and the release run on its build gave SIGNOFF PASS:
+its figures are in the record *Release 1.2*.

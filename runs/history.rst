@@ -5,6 +5,69 @@ Releases and status
 This page keeps what the README once held about past runs and releases. Releases are named by their
 commit. Each run's own record in runs/ gives its figures and reports.
 
+Release 1.2
+===========
+
+Release 1.2 is commit 2f9b8d1 (record *Release 1.2*). It adds only the run of record's runs/signoff.csv
+to bb0a849, so its tree equals the clean clone's working tree on which the release run was made.
+
+Its changes against release 1.1: 164 clock gates over 4,890 registers of the RTL, each enable the OR
+of every load condition of its group, proved sequentially equivalent to release 1.1's RTL by ``make
+equiv``; hold multiplexers removed where a gate opens only when its registers load; each gate placed at
+the centre of its registers; a clock tree of its own for each channel of the macro column; the hold
+margin by class (0.2 ns at the macro inputs and BIST pins, 0.09 ns between registers, from run g1's
+residue); 276 antenna diodes at the macro address and enable inputs; a last ECO session on the routed
+extraction; and the goal core_power_mw at most 90 mW. The RTL freeze was reopened for this job, with
+power as the reason, and is closed again at release 1.2's RTL (commit 603751a).
+
+A first clean run of the candidate e9904e1 repeated g2's and g3's databases and had passed 23
+sign-off checks when its machine was shut down, with its build (record *Clock gating: runs g1 to
+g3*). The clean run of bb0a849 (e9904e1 with the power grouping as an own check) gave SIGNOFF PASS with
+30 checks passed, all 12 own checks passed, and the release run on its build gave SIGNOFF PASS with 31.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, by sign-off unless named
+     - release 1.2 (clean run of bb0a849)
+     - release 1.1 (clean run of 5aedbc3)
+   * - core power at the workload (goal at most 90 mW)
+     - 74.47 mW
+     - 127.13 mW
+   * - total; pads
+     - 118.45 mW; 43.97 mW
+     - 171.09 mW; 43.96 mW
+   * - clock network; sequential; combinational; macro (``make power-groups``)
+     - 35.54; 24.85; 7.58; 6.50 mW
+     - 62.74; 50.34; 7.55; 6.50 mW
+   * - setup, func and mbist, slow
+     - +0.233 ns
+     - +0.224 ns
+   * - hold, every mode and corner
+     - +0.053 ns (shift, fast); func and mbist +0.084 ns
+     - +0.049 ns (shift, fast); func and mbist +0.052 ns
+   * - worst clock pin at typical
+     - 106.9 ps
+     - 105.7 ps
+   * - IR drop
+     - 0.782% VDD, 0.587% VSS
+     - 1.179% VDD, 0.923% VSS
+   * - BIST run's core power and IR drop (``make power-bist``)
+     - 99.76 mW; 1.450% VDD, 1.008% VSS
+     - 154.5 mW; 1.958% VDD, 1.625% VSS
+   * - egress against the forwarded clock
+     - +0.894 ns setup (slow), +0.166 ns hold (fast)
+     - +0.767 ns setup (slow), +0.150 ns hold (fast)
+   * - macro clock advance
+     - 0.469 ns slow, 0.106 ns fast
+     - 0.707 ns slow, 0.252 ns fast
+   * - hold buffers, tree stage and end
+     - 1,030 and 1,619
+     - 4,147 and 4,548
+   * - cell area; utilization placed and at the end
+     - 1,220,430 um2; 52.89%, 60.66%
+     - 1,265,950 um2; 53.64%, 62.92%
+
 Release 1.1
 ===========
 

@@ -365,6 +365,15 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0
      - not measured
+   * - clean bb0a849 (release 1.2)
+     - bb0a849 (RTL 603751a)
+     - GDS, full sign-off (SIGNOFF PASS, 30 checks), own checks (12 of 12), release run (SIGNOFF PASS, 31)
+     - +0.233 (sign-off)
+     - 0
+     - +0.053 (sign-off, shift at fast)
+     - 0
+     - router 0; DRC 0 (863 rules)
+     - 1,064,095 placed (52.89%); 1,220,434 at the end
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -376,15 +385,16 @@ runs in *First clock tree and routing*, *First sign-off run on a routed chip* an
 the clean build*; s2 and the run of record in *Timing at the sign-off's parasitics* and *Sign-off run
 of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; the first release attempt (dae6fa3) in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*; the run of record at 8b44aaa and release 1.0 in
-*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*; the two clean runs of release 1.1 in *Release 1.1*; g1 to g3 in *Clock gating: runs g1 to g3*.
+*Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*; the two clean runs of release 1.1 in *Release 1.1*; g1 to g3 in *Clock gating: runs g1 to g3*; the clean run of release 1.2 in *Release 1.2*; the enable
+mutant probe in *Probe: mutants of the clock gate enables*.
 
 RTL freeze
 ==========
 
 The RTL was frozen at commit a29ca5e for releases 1.0 and 1.1. The freeze is reopened for one job
 only, with power as its reason: the clock gating of release 1.2 (commits 0ce79a8 and 603751a), proved
-sequentially equivalent to the RTL of release 1.1 by ``make equiv``. The RTL is frozen again once
-release 1.2 is signed off. Other RTL changes need a reason from a report, a review finding or a
+sequentially equivalent to the RTL of release 1.1 by ``make equiv``. Release 1.2 was signed off at
+commit 2f9b8d1, and the RTL is frozen again at commit 603751a, the RTL of release 1.2. Other RTL changes need a reason from a report, a review finding or a
 failing test. The outline comes from 53% utilization of the area left by the
 macro column, its halos and the keep-out, with the cell area of the first synthesis of the full RTL
 (flow/floorplan.tcl).
