@@ -196,6 +196,10 @@ deck and density, without the extra rules, which it leaves out for a release of 
 counted, and 815 markers inside black boxes, where a bond pad meets its I/O cell, not counted. The
 sign-off step had run 863 rules with the extra ones and density: 0 violations.
 
+After the release run, a CI dry run of main at f199425 (this record's first version) passed 10 of 10
+in 15 minutes, and a clean clone of release 1.1 (e880681) ran ``make synth place cts route`` without
+error from 23:56 to 00:41; its later stages were not run again.
+
 Release 1.2 is therefore commit 2f9b8d1. Its hand-off views are those of ``make handoff`` on this
 build; the committed LEF and models equal them.
 

@@ -14,7 +14,9 @@ commit bb0a849, started on an idle machine at 20:01, gave **SIGNOFF PASS** with 
 all 12 own checks passed. `signoff run signoff/kingfisher.toml --release` on that build gave **SIGNOFF
 PASS** with 31 checks passed, the record check included. Commit 2f9b8d1 adds only that run's
 runs/signoff.csv to bb0a849. The figures below come from that run (record *Release 1.2*). Release 1.1
-(commit e880681) stays buildable from its own commit.
+(commit e880681) stays buildable from its own commit: a clean clone of it ran ``make synth place cts
+route`` without error (23:56 to 00:41, after the release 1.2 runs); its ECO and later stages were not
+run again.
 
 Release 1.2 adds to release 1.1 (record *Clock gating: runs g1 to g3*, and the specification's
 section *Clock gating*):
