@@ -62,9 +62,10 @@ Clocks
      - SPI mode 0, idles low
 
 The clocks are mutually asynchronous and need no phase relation. A line clock may stop. Its port
-then raises loss of signal within 64 core cycles and recovers when bytes come again. sys_fp is
-sampled on eg_clk and should come once per 9,720 eg_clk cycles. The first byte of each egress
-frame leaves at most 12 eg_clk cycles after the edge that samples it.
+then raises loss of signal once 64 core cycles pass without a byte, about 70 core cycles after the
+last clock edge, and recovers when bytes come again. sys_fp is sampled on eg_clk and should come
+once per 9,720 eg_clk cycles. The first byte of each egress frame leaves at most 12 eg_clk cycles
+after the edge that samples it.
 
 Resets and start-up
 ===================
@@ -94,13 +95,14 @@ Scan
 ====
 
 Scan is full outside the SRAMs, in eight chains whose lengths are within 10% of each other. Set
-test_mode high to switch every clock domain to core_clk and to let rst_n reset every flop directly,
-and set scan_en high to shift at up to 25 MHz. Chains 0 to 3 enter on w_in_data[0:3] and leave on
-w_out_data[0:3], and chains 4 to 7 enter on e_in_data[0:3] and leave on e_out_data[0:3], chain n
-on bit n mod 4. The other pins keep their function. While test_mode and scan_en are both high the
-SRAMs are disabled, so shifting cannot write them. Capture is run with scan_en low, and the chain
-lengths and order are given in the scan description that comes with the hand-off. Patterns that
-test the functional input pins of the SRAMs through scan are not yet available.
+test_mode high to switch every clock domain to core_clk and to let rst_n drive the flops' resets
+directly, and set scan_en high to shift at up to 25 MHz. Chains 0 to 3 enter on w_in_data[0:3] and
+leave on w_out_data[0:3], and chains 4 to 7 enter on e_in_data[0:3] and leave on e_out_data[0:3],
+chain n on bit n mod 4. The other pins keep their function. While test_mode and scan_en are both
+high the SRAMs are disabled, so shifting cannot write them. Capture is run with scan_en low, and
+the chain lengths and order are given in the scan description that comes with the hand-off.
+Patterns that test the functional input pins of the SRAMs are given in the Kingfisher-PPX
+RAM-sequential macro test.
 
 Hand-off views
 ==============

@@ -243,6 +243,9 @@ after its source becomes valid, after a map change, after a realign of its sourc
 underflow or overflow, after missing data (for example during a BIST run) and after an egress
 restart. Justifications are at most one in any four frames.
 
+From the cycle in which a slot's source stops being valid, or its map entry or role changes, the
+slot sends 0xFF in its SPE bytes until its next H1, which carries path AIS or NDF.
+
 Alignment to sys_fp
 -------------------
 
@@ -250,11 +253,12 @@ sys_fp is high for one eg_clk cycle once per 9,720 cycles. The first byte of eac
 with out_frame high, leaves a fixed number L of eg_clk cycles after the rising edge of eg_clk that
 samples sys_fp high, and L is at most 12. Both egress ports use the same sys_fp.
 
-Before the first sys_fp after reset the egress frames run free. A missing sys_fp changes nothing.
-When sys_fp comes where the frame count does not expect it, the frame in progress is abandoned, and
-the bytes at the pins until the first byte of the new frame are not defined. That first byte
-leaves L cycles after the new sys_fp, as usual. Every slot of the port then sends NDF with a new
-pointer, and EVENT_LATCH records the restart.
+After rst_n or a soft reset the lane's frames run free until the first sys_fp. That sys_fp
+restarts the lane and sets its EVENT_LATCH bit, unless it falls where the free-running count
+expects it. A missing sys_fp changes nothing. When sys_fp comes where the frame count does not
+expect it, the frame in progress is abandoned, and the bytes at the pins until the first byte of
+the new frame are not defined. That first byte leaves L cycles after the new sys_fp, as usual.
+Every slot of the port then sends NDF with a new pointer, and EVENT_LATCH records the restart.
 
 While a side is in soft reset its egress port sends all-zero data with out_frame low, and its
 out_clk keeps running.
@@ -366,7 +370,8 @@ stated.
    * - 0x003B
      - STORE_LATCH
      - R, W1C
-     - [23:0] egress slot s recentred after underflow, overflow or missing data
+     - [23:0] egress slot s recentred after underflow, overflow or missing data, for an egress
+       group on the master slot's bit
    * - 0x0040 to 0x0043
      - LOP_MASK, AIS_MASK, EVENT_MASK, STORE_MASK
      - RW
@@ -405,7 +410,9 @@ field is meaningful only when the state is 0. The three paths of an STS-3c/AU-4 
 group's state: LOP when any of them is in LOP or LOPC, else AIS when any is in AIS or AISC, else
 valid. A member shows the master's pointer. Paths of a port in LOS or of a side in soft reset show
 LOP. EGRESS_POINTER[s] is the pointer that locates J1 in the outgoing frames of slot s. It reads
-0x3FF for a member slot of an egress group and for a slot that sends path AIS.
+0x3FF for a member slot of an egress group and for a slot that sends path AIS. After a change of
+the slot's source, role or map entry, and after a soft reset of its lane, EGRESS_POINTER[s] is
+defined again from the slot's next H1.
 
 irq_n is low while any latched bit is set with its mask bit set (irq_n = not OR(latch AND mask)),
 and it is registered in the core.
@@ -413,8 +420,8 @@ and it is registered in the core.
 Counters
 --------
 
-The 120 counters saturate at 2^COUNTER_WIDTH - 1 and are cleared when read. COUNTER_WIDTH is 16
-unless the chip is built with another value from 12 to 24.
+The 120 counters are COUNTER_WIDTH bits wide and are cleared when read. The chip is built with
+COUNTER_WIDTH = 12, so the counters saturate at 0xFFF.
 
 .. list-table::
    :header-rows: 1

@@ -90,7 +90,7 @@ on core_clk) and hold uncertainty is 50 ps.
 
 Scan capture (test_mode 1, scan_en 0) is used by the tester but is not a sign-off mode. A
 ``clock_mux`` at each domain root selects core_clk while test_mode is high. The reset synchronizers
-are bypassed by test_mode, so rst_n drives every flop's reset directly in test.
+are bypassed by test_mode, so rst_n drives the flops' resets directly in test.
 
 Clock crossings
 ---------------
@@ -194,8 +194,8 @@ out through the interchange and the pointer generators to the egress ports.
 
 The units are grouped into four boundary modules, ``ingress_side`` (one per port),
 ``egress_side`` (one per lane), ``sram_bank`` (one per macro, with ``mbist_controller`` beside
-them) and ``host_side``. COUNTER_WIDTH is 16 by default and may be set from 12 to 24 after trial
-synthesis. It changes the size of the counters and nothing else.
+them) and ``host_side``. COUNTER_WIDTH is 12 in the chip and may be set from 12 to 24. It changes
+the size of the counters and nothing else.
 
 Each ingress port delivers at most one byte per core cycle and each egress lane produces at most
 one byte per core cycle. Full line rate is 0.555 of that, and the spare cycles absorb bank
@@ -210,8 +210,9 @@ The data and frame pins are captured in the line clock domain by a flop at the p
 into the ingress FIFO on every line clock edge. In the core domain a position counter (row 0 to 8,
 column 0 to 89, slot 0 to 11) is loaded to zero by a byte whose frame bit is set and otherwise
 advances by one per byte. It marks H1, H2 and H3 (row 3, columns 0 to 2) and the SPE bytes (columns
-3 to 89). A frame bit where the counter does not expect it simply reloads the counter. The other
-TOH bytes are ignored.
+3 to 89). A frame bit where the counter does not expect it simply reloads the counter. After LOS,
+a soft reset or rst_n the counter counts no byte until the next frame bit. The other TOH bytes are
+ignored.
 
 An activity detector counts core cycles without a byte. After 64 such cycles it raises loss of
 signal (LOS) for the port and puts all 12 of its paths into LOP at once, so a stopped line clock
@@ -265,8 +266,9 @@ Each ingress port has one pointer interpreter, time-shared over its 12 paths, wi
 every path in flops. It follows G.783 and GR-253. A path leaves reset in LOP. The interpreter
 classifies the H1 and H2 bytes of each frame as one indication and then applies the transitions
 below. Every count below is of consecutive frames, and any other indication restarts it. Every
-count restarts when the state changes. An indication that has no row in the table changes nothing
-else, so an NDF enabled in LOP is not accepted.
+count restarts when the state changes, except the count of NDF enabled, so an NDF that takes a path
+from AIS to NORM is the first of the eight that lead to LOP. An indication that has no row in the
+table changes nothing else, so an NDF enabled in LOP is not accepted.
 
 .. list-table:: Indications of a path that is not a group member
    :header-rows: 1
@@ -288,8 +290,8 @@ else, so an NDF enabled in LOP is not accepted.
    * - new
      - NDF normal, P in 0..782, and none of the above
    * - invalid
-     - anything else, including an NDF that decodes to neither value, P above 782, and an
-       increment or decrement pattern that comes too soon
+     - anything else, including an NDF that decodes to neither value, an NDF enabled or new
+       pointer with P above 782, and an increment or decrement pattern that comes too soon
 
 The S bits are ignored. "Too soon" means that fewer than three frames lie between the previous
 increment, decrement or accepted NDF and this frame, so adjustments are accepted in frames n and
@@ -414,8 +416,8 @@ is taken at the slot's H1 for single and master slots, with fill = W[source] - R
 
 #. Recentre, if recentre pending is set, or on underflow (fill <= 8), or on overflow
    (fill >= 248). R = W - 128, o = (O[source] - 128) mod 783, P = (783 - o) mod 783, NDF 1001 is
-   sent with P, and the spacing restarts at 0. Members follow. An underflow or overflow raises a
-   store event.
+   sent with P, and the spacing restarts at 0. Members follow. An underflow or overflow of a slot
+   that was already carrying its source raises a store event.
 #. Otherwise, if the spacing is at least 3 and fill < fill_low, increment. The pointer is sent with
    its I bits inverted, position 0 carries a stuff byte, and P + 1 applies from this frame.
 #. Otherwise, if the spacing is at least 3 and fill > fill_high, decrement. The pointer is sent
@@ -479,7 +481,7 @@ Resets
    * - rst_n (pin)
      - whole chip, every domain, SPI logic asynchronously
      - 1 us
-     - every flop's asynchronous reset and the two-flop release in each domain
+     - the flops' asynchronous reset and the two-flop release in each domain
    * - CONTROL[0], CONTROL[1]
      - one side: its ingress port (both clocks), interpreter, writer, egress lane (both clocks),
        its counters
@@ -490,8 +492,9 @@ Resets
      - 200 ns
      - the core seeing spi_cs_n high and finishing the last request
 
-Every flop is reset asynchronously, so a reset takes effect at once, and the minimum length is set
-by the release. A reset synchronizer needs two edges of its own clock, which is 26 ns on a line or
+Every flop is reset asynchronously, except the egress sequencers' response data and slot buffers,
+which flags that are reset qualify. A reset takes effect at once, and the minimum length is set by
+the release. A reset synchronizer needs two edges of its own clock, which is 26 ns on a line or
 egress clock. The 1 us minimum is about 77 periods of the line and egress clocks, 140 core cycles
 and 10 spi_sclk periods, which covers every synchronizer, both sides of each FIFO and the
 request handshakes with margin. A soft reset is set by one SPI write and cleared by another, so

@@ -427,5 +427,7 @@ These are open, and each needs a better test.
   alone, at the slow and fast corners. Shift and mbist hold, and the typical corner, are left to the
   sign-off (run of record at 8b44aaa: shift +0.049 ns at fast). It only resizes cells and makes no
   buffer.
-- The hold repair at the clock tree adds about 4,100 buffers at its margin of 0.2 ns, most of them on
-  scan paths with 0.09 to 0.2 ns of slack. The margin has not been set from a measured residue.
+- The hold repair at the clock tree gives the registers a margin of 0.09 ns, set from the residue
+  measured on one run (record *Clock gating: runs g1 to g3*). The macro inputs and BIST pins keep
+  0.2 ns, which no measured residue sets, because they gained hold from the tree stage to the routed
+  layout in that run. Release 1.2 has 1,030 hold buffers at the tree stage and 1,619 at the end.
