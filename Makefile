@@ -145,13 +145,13 @@ test:
 ci:
 	scripts/ci.sh
 
-# unit benches, cycle-exact at the module pins: a counter increment against its clear-on-read, and a
-# latch set against its W1C clear
+# unit benches, cycle-exact at the module pins: a counter increment against its clear-on-read, a latch set
+# against its W1C clear, and the pointer interpreter's counts
 UNIT_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 .PHONY: unit-benches
 
 unit-benches:
-	mkdir -p build/unit/event_counters build/unit/host_regs
+	mkdir -p build/unit/event_counters build/unit/host_regs build/unit/pointer_interpreter
 	verilator $(UNIT_BENCH_FLAGS) --Mdir build/unit/event_counters --top-module event_counters_tb \
 		tests/cases/clock_gate_cells.v rtl/clock_gate.sv rtl/event_counters.sv tb/event_counters_tb.sv \
 		-o bench > build/unit-event_counters.log 2>&1
@@ -162,6 +162,39 @@ unit-benches:
 		-o bench > build/unit-host_regs.log 2>&1
 	build/unit/host_regs/bench | tee build/unit-host_regs.run | tail -3
 	grep -q '^BENCH PASS' build/unit-host_regs.run
+	verilator $(UNIT_BENCH_FLAGS) --Mdir build/unit/pointer_interpreter --top-module pointer_interpreter_tb \
+		tests/cases/clock_gate_cells.v rtl/clock_gate.sv rtl/pointer_interpreter.sv tb/pointer_interpreter_tb.sv \
+		-o bench > build/unit-pointer_interpreter.log 2>&1
+	build/unit/pointer_interpreter/bench | tee build/unit-pointer_interpreter.run | tail -3
+	grep -q '^BENCH PASS' build/unit-pointer_interpreter.run
+
+# chip cases at the pins: a recentre soon after a realign, and a west reframe with unchanged pointers
+# (tb/kingfisher_cases_tb.sv). Pads and the clock multiplexer take their Liberty functions, the clock gate
+# and the macro their own models, as in the sign-off's bench. CHIP_CASES_RTL selects another RTL tree.
+CHIP_CASES_RTL ?= rtl
+CHIP_CASES_OUT ?= build/chip-cases
+CHIP_CASES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHIP_CASES_FILES = $(patsubst rtl/%,$(CHIP_CASES_RTL)/%,$(shell python3 -c \
+	"import json; print(' '.join(json.load(open('design.json'))['files']))"))
+CHIP_CASES_FLAGS := $(UNIT_BENCH_FLAGS) -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL \
+	--x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j 3
+.PHONY: chip-cases
+
+chip-cases:
+	mkdir -p $(CHIP_CASES_OUT)
+	yosys -q -p "read_liberty -ignore_miss_func $(CHIP_CASES_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+		read_liberty -ignore_miss_func $(CHIP_CASES_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib; \
+		write_verilog -noattr $(CHIP_CASES_OUT)/cells.v" > $(CHIP_CASES_OUT)/cells.log 2>&1
+	verilator $(CHIP_CASES_FLAGS) --Mdir $(CHIP_CASES_OUT)/obj --top-module kingfisher_cases_tb \
+		-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
+		$(CHIP_CASES_OUT)/cells.v tests/cases/clock_gate_cells.v tb/kingfisher_tb_pkg.sv tb/sram_model.sv \
+		$(CHIP_CASES_FILES) tb/kingfisher_cases_tb.sv -o bench > $(CHIP_CASES_OUT)/build.log 2>&1
+	for test in recentre reframe; do \
+		$(CHIP_CASES_OUT)/obj/bench +test=$$test > $(CHIP_CASES_OUT)/$$test.run 2>&1; \
+		tail -3 $(CHIP_CASES_OUT)/$$test.run; \
+	done
+	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/recentre.run
+	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/reframe.run
 
 # four-state reset check: no chip output unknown after reset
 .PHONY: reset-xcheck

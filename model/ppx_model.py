@@ -120,13 +120,14 @@ class PointerInterpreter:
         self.state = LOP
         self.active = 0
         self.spacing = ADJUST_SPACING
+        self.ndf_count = 0
         self._restart_counts()
 
+    # the run of NDF enabled goes on across a change of state, so the NDF that leaves AIS is the first of eight
     def _restart_counts(self):
         self.candidate = None
         self.candidate_count = 0
         self.invalid_count = 0
-        self.ndf_count = 0
         self.ais_count = 0
 
     def _enter(self, state):
@@ -145,10 +146,10 @@ class PointerInterpreter:
         if self.state == NORM:
             if value == self.active:
                 return "norm", value
+            # a pattern too soon after the last adjustment is taken as a new pointer
             step = adjustment(value, self.active)
-            if step:
-                # an adjustment too soon after the last one counts as invalid
-                return (step if allowed else "invalid"), value
+            if step and allowed:
+                return step, value
         return ("new" if value < SPE_BYTES else "invalid"), value
 
     def receive(self, h1, h2):

@@ -18,6 +18,7 @@ module ingress_side #(
   output logic [11:0][7:0] wr_pointer,
   output logic [11:0][9:0] spe_offset,
   output logic [11:0]      path_valid,
+  output logic [11:0]      j1_stored,
   output logic [11:0]      realign,
   output logic [11:0]      lop,
   output logic [11:0]      ais,
@@ -103,6 +104,7 @@ module ingress_side #(
     .byte_spe        (byte_spe),
     .byte_first      (byte_first),
     .path_valid      (path_valid),
+    .pointer_value   (pointer_value),
     .increment       (increment),
     .decrement       (decrement),
     .load_valid      (load_valid),
@@ -116,6 +118,7 @@ module ingress_side #(
     .wr_data         (wr_data),
     .wr_pointer      (wr_pointer),
     .spe_offset      (spe_offset),
+    .j1_stored       (j1_stored),
     .realign         (realign)
   );
 

@@ -11,6 +11,7 @@ module pointer_generator (
   input  logic [23:0][7:0]      wr_pointer,
   input  logic [23:0][9:0]      spe_offset,
   input  logic [23:0]           path_valid,
+  input  logic [23:0]           j1_stored,
   input  logic [23:0]           realign,
   input  logic [7:0]            fill_low,
   input  logic [7:0]            fill_high,
@@ -51,11 +52,13 @@ module pointer_generator (
   logic [1:0][11:0][9:0] offset_by_port;
   logic [1:0][11:0]      valid_by_port;
   logic [1:0][11:0]      realign_by_port;
+  logic [1:0][11:0]      j1_by_port;
 
   assign pointer_by_port = wr_pointer;
   assign offset_by_port = spe_offset;
   assign valid_by_port = path_valid;
   assign realign_by_port = realign;
+  assign j1_by_port = j1_stored;
 
   // slot sources
   logic [3:0]       lead_group;
@@ -316,6 +319,7 @@ module pointer_generator (
   logic       d1_cause;
   logic       d1_running;
   logic       d1_ais;
+  logic       d1_j1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -329,6 +333,7 @@ module pointer_generator (
       d1_cause <= 1'b0;
       d1_running <= 1'b0;
       d1_ais <= 1'b0;
+      d1_j1 <= 1'b0;
     end else begin
       d1_valid <= d0_valid & ~clear & ~restart;
       d1_slot <= d0_slot;
@@ -340,6 +345,7 @@ module pointer_generator (
       d1_cause <= |(store_cause & captured);
       d1_running <= running[d0_slot];
       d1_ais <= ~source_valid[d0_slot];
+      d1_j1 <= j1_by_port[d0_port][d0_path];
     end
   end
 
@@ -354,6 +360,7 @@ module pointer_generator (
   logic       d2_cause;
   logic       d2_running;
   logic       d2_ais;
+  logic       d2_early;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -367,6 +374,7 @@ module pointer_generator (
       d2_cause <= 1'b0;
       d2_running <= 1'b0;
       d2_ais <= 1'b0;
+      d2_early <= 1'b0;
     end else begin
       d2_valid <= d1_valid & ~clear & ~restart;
       d2_slot <= d1_slot;
@@ -379,6 +387,8 @@ module pointer_generator (
       d2_cause <= d1_cause;
       d2_running <= d1_running;
       d2_ais <= d1_ais;
+      // a J1 at W - O that was stored before the last realign would be sent as this SPE's J1
+      d2_early <= ~d1_j1 & (d1_offset != 10'd0) & (d1_offset <= 10'd128);
     end
   end
 
@@ -397,10 +407,16 @@ module pointer_generator (
   assign increment = justify & (d2_fill < fill_low);
   assign decrement = justify & ~increment & (d2_fill > fill_high);
 
+  // a recentre that would come too early sends path AIS and waits for the next frame
+  logic hold;
+
+  assign hold = ~d2_ais & d2_early & centre;
+
   logic       d3_valid;
   logic [3:0] d3_slot;
   logic [1:0] d3_kind;
   logic       d3_ais;
+  logic       d3_hold;
   logic       d3_store;
   logic [7:0] d3_centre_read;
   logic [9:0] d3_centre_pointer;
@@ -412,6 +428,7 @@ module pointer_generator (
       d3_slot <= '0;
       d3_kind <= KIND_NONE;
       d3_ais <= 1'b0;
+      d3_hold <= 1'b0;
       d3_store <= 1'b0;
       d3_centre_read <= '0;
       d3_centre_pointer <= '0;
@@ -419,11 +436,12 @@ module pointer_generator (
     end else begin
       d3_valid <= d2_valid & ~clear & ~restart;
       d3_slot <= d2_slot;
-      d3_ais <= d2_ais;
-      d3_store <= ~d2_ais & (d2_cause | (d2_running & (underflow | overflow)));
+      d3_ais <= d2_ais | hold;
+      d3_hold <= hold;
+      d3_store <= ~d2_ais & ~hold & (d2_cause | (d2_running & (underflow | overflow)));
       d3_centre_read <= d2_centre_read;
       d3_centre_pointer <= d2_centre_pointer;
-      if (d2_ais) begin
+      if (d2_ais | hold) begin
         d3_kind <= KIND_NONE;
         d3_spacing <= d2_spacing;
       end else if (centre) begin
@@ -454,11 +472,13 @@ module pointer_generator (
 
   for (genvar t = 0; t < 12; t++) begin : g_slot
     logic decided;
+    logic held;
     logic copied;
     logic stepped;
     logic state_clk;
 
     assign decided = d3_valid & (d3_slot == 4'(t));
+    assign held = decided & d3_hold;
     assign copied = member_copy & slot_select[t];
     assign stepped = step & slot_select[t];
     assign recentred[t] = (d3_centre & (d3_slot == 4'(t))) | copied;
@@ -516,11 +536,12 @@ module pointer_generator (
                            | ~source_valid[t]
                            | realign_by_port[port[t]][path[t]]
                            | (stepped & step_missing)
-                           | (read_error[t] & running[t]);
+                           | (read_error[t] & running[t])
+                           | held;
         store_cause[t] <= (store_cause[t] & ~captured[t])
                         | (stepped & step_missing)
                         | (read_error[t] & running[t]);
-        if (changed[t] | ~source_valid[t]) begin
+        if (changed[t] | ~source_valid[t] | held) begin
           running[t] <= 1'b0;
         end else if (decided & (d3_kind == KIND_NEW)) begin
           running[t] <= 1'b1;

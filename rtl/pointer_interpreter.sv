@@ -257,7 +257,7 @@ module pointer_interpreter (
       keep = s2_normal && s2_equal_active && state == VALID;
       step_up = s2_normal && s2_up_pattern && state == VALID && s2_path.spacing == 2'd3;
       step_down = s2_normal && s2_down_pattern && state == VALID && s2_path.spacing == 2'd3;
-      confirm = s2_normal_in_range && !(state == VALID && (s2_equal_active || s2_up_pattern || s2_down_pattern));
+      confirm = s2_normal_in_range && !(state == VALID && s2_equal_active) && !step_up && !step_down;
       ndf_run = s2_ndf_in_range;
       invalid = !(s2_ais_indication || keep || step_up || step_down || ndf_run || accept_new);
     end
@@ -311,6 +311,13 @@ module pointer_interpreter (
     next.invalid_count = !invalid ? 3'd0 : s2_path.invalid_count == 3'd7 ? 3'd7 : s2_path.invalid_count + 1'b1;
     next.ndf_count = !ndf_run ? 3'd0 : s2_path.ndf_count == 3'd7 ? 3'd7 : s2_path.ndf_count + 1'b1;
     next.equal_count = !confirm ? 2'd0 : !same ? 2'd1 : s2_path.equal_count == 2'd2 ? 2'd2 : s2_path.equal_count + 1'b1;
+
+    // a change of state restarts every count but the one of NDF enabled
+    if (next.state != state) begin
+      next.ais_count = 2'd0;
+      next.invalid_count = 3'd0;
+      next.equal_count = 2'd0;
+    end
 
     if (step_up || step_down || ndf_accept) begin
       next.spacing = 2'd0;

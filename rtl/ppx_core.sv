@@ -124,6 +124,7 @@ module ppx_core #(
   logic [1:0][11:0][7:0] wr_pointer;
   logic [1:0][11:0][9:0] spe_offset;
   logic [1:0][11:0]      path_valid;
+  logic [1:0][11:0]      j1_stored;
   logic [1:0][11:0]      realign;
   logic [1:0][11:0]      lop;
   logic [1:0][11:0]      ais;
@@ -160,6 +161,7 @@ module ppx_core #(
       .wr_pointer    (wr_pointer[port]),
       .spe_offset    (spe_offset[port]),
       .path_valid    (path_valid[port]),
+      .j1_stored     (j1_stored[port]),
       .realign       (realign[port]),
       .lop           (lop[port]),
       .ais           (ais[port]),
@@ -209,6 +211,7 @@ module ppx_core #(
       .wr_pointer       (wr_pointer),
       .spe_offset       (spe_offset),
       .path_valid       (path_valid),
+      .j1_stored        (j1_stored),
       .realign          (realign),
       .concat           (concat),
       .fill_low         (fill_low),

@@ -13,6 +13,7 @@ module store_writer #(
   input  logic             byte_spe,
   input  logic             byte_first,
   input  logic [11:0]      path_valid,
+  input  logic [11:0][9:0] pointer_value,
   input  logic [11:0]      increment,
   input  logic [11:0]      decrement,
   input  logic             load_valid,
@@ -26,6 +27,7 @@ module store_writer #(
   output logic [7:0]       wr_data,
   output logic [11:0][7:0] wr_pointer,
   output logic [11:0][9:0] spe_offset,
+  output logic [11:0]      j1_stored,
   output logic [11:0]      realign
 );
 
@@ -94,6 +96,7 @@ module store_writer #(
   logic       s2_valid;
   logic       s2_write;
   logic       s2_payload;
+  logic       s2_check;
   logic [3:0] s2_slot;
   logic [3:0] s2_source;
   logic       s2_member;
@@ -106,6 +109,7 @@ module store_writer #(
       s2_valid <= 1'b0;
       s2_write <= 1'b0;
       s2_payload <= 1'b0;
+      s2_check <= 1'b0;
       s2_slot <= '0;
       s2_source <= '0;
       s2_member <= 1'b0;
@@ -116,6 +120,7 @@ module store_writer #(
       s2_valid <= s1_valid;
       s2_write <= s1_valid & s1_write;
       s2_payload <= s1_payload;
+      s2_check <= s1_valid & s1_first & ~s1_member & path_valid[s1_slot];
       s2_slot <= s1_slot;
       s2_source <= s1_source;
       s2_member <= s1_member;
@@ -136,6 +141,19 @@ module store_writer #(
   assign base_offset = spe_offset[s2_source];
   assign address = s2_member ? base_pointer - 1'b1 : base_pointer;
   assign next_offset = base_offset == 10'd782 ? 10'd0 : base_offset + 1'b1;
+
+  // offset check at spe position 0 of a valid path
+  // whatever the frame's justification, O after that position is 784 - P modulo 783, so a reframe that left O
+  // behind the pointer is caught here and O is set again
+  logic [9:0] active;
+  logic [9:0] counted_offset;
+  logic [9:0] pointer_offset;
+  logic       offset_wrong;
+
+  assign active = pointer_value[s2_slot];
+  assign counted_offset = s2_payload ? next_offset : base_offset;
+  assign pointer_offset = active == 10'd0 ? 10'd1 : active == 10'd1 ? 10'd0 : 10'd784 - active;
+  assign offset_wrong = s2_check && counted_offset != pointer_offset;
 
   logic [11:0] s2_path;
 
@@ -170,6 +188,8 @@ module store_writer #(
 
         if (s2_path[t] && s2_member) begin
           offset <= base_offset;
+        end else if (s2_path[t] && offset_wrong) begin
+          offset <= pointer_offset;
         end else if (s2_path[t] && s2_payload) begin
           offset <= next_offset;
         end else if (load_path[t]) begin
@@ -180,6 +200,37 @@ module store_writer #(
 
     assign wr_pointer[t] = pointer;
     assign spe_offset[t] = offset;
+  end
+
+  // J1 stored under the current alignment
+  // a recentre sends the byte at W - O as J1 when O is 1 to 128, so the egress waits until that byte is new
+  logic [11:0] offset_set;
+  logic [11:0] realign_path;
+
+  always_comb begin
+    offset_set = '0;
+    offset_set[s2_slot] = offset_wrong;
+  end
+
+  assign realign_path = realign_request | offset_set;
+
+  for (genvar t = 0; t < 12; t++) begin : g_j1
+    logic lost;
+    logic stored;
+
+    assign lost = load_path[t] | realign_path[t] | (member[t] & realign_path[t % 4])
+                | (s2_path[t] & ~s2_write & (s2_payload | s2_member));
+    assign stored = s2_path[t] & s2_write & ~s2_member & (base_offset == 10'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        j1_stored[t] <= 1'b0;
+      end else if (lost) begin
+        j1_stored[t] <= 1'b0;
+      end else if (stored) begin
+        j1_stored[t] <= 1'b1;
+      end
+    end
   end
 
   // write request, and realignment of members with their master
@@ -197,7 +248,7 @@ module store_writer #(
       wr_word <= {1'(PORT), s2_upper, address[7:2]};
       wr_lane <= address[1:0];
       wr_data <= s2_data;
-      realign <= realign_request | (member & {realign_request[3:0], realign_request[3:0], realign_request[3:0]});
+      realign <= realign_path | (member & {realign_path[3:0], realign_path[3:0], realign_path[3:0]});
     end
   end
 

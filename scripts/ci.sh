@@ -35,6 +35,7 @@ placed=build/flow/results/ihp-sg13g2/kingfisher/base/3_place.odb
 step lock signoff lock
 step python-tests python3 -m pytest -q tests
 step unit-benches make unit-benches
+step chip-cases make chip-cases
 step equiv make equiv
 step function signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place

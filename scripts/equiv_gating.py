@@ -1,8 +1,10 @@
-"""Usage: python3 scripts/equiv_gating.py [--rtl DIR] [--design FILE] [--release COMMIT | --release-rtl DIR]
-       [--work DIR] [--module NAME ...]
+"""Usage: python3 scripts/equiv_gating.py [--rtl DIR] [--design FILE]
+       [--release COMMIT [--release-patch FILE] | --release-rtl DIR] [--work DIR] [--module NAME ...]
 
 Proves each module that instantiates clock_gate sequentially equivalent to its release 1.1 version, with
-every clock gate taken as an enable on the flops of its gated clock. Exit status 0 when every module is
+every clock gate taken as an enable on the flops of its gated clock. The release read from git first takes
+the functional mends made since, from tests/cases/equiv_release_mends.patch unless --release-patch names
+another patch. Exit status 0 when every module is
 proved, 1 when one fails or stays undecided, 2 when the check cannot run.
 """
 
@@ -17,6 +19,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RELEASE = "e880681"
+RELEASE_PATCH = os.path.join(ROOT, "tests", "cases", "equiv_release_mends.patch")
 
 # the gate is read as a black box, so its cell is left in the netlist for the transform to find
 GATE_STUB = """(* blackbox *)
@@ -355,6 +358,28 @@ def gold_sources(release):
     return sources
 
 
+def patched_sources(sources, patch, folder):
+    """The release's sources with a unified diff applied to them; the diff must apply whole."""
+    if shutil.which("patch") is None:
+        raise CannotRun("no patch command")
+    if not os.path.isfile(patch):
+        raise CannotRun(f"no patch {patch}")
+    shutil.rmtree(folder, ignore_errors=True)
+    for path, text in sources.items():
+        os.makedirs(os.path.dirname(os.path.join(folder, path)), exist_ok=True)
+        with open(os.path.join(folder, path), "w") as handle:
+            handle.write(text)
+    result = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch", "-d", folder,
+                             "-i", os.path.abspath(patch)], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise CannotRun(f"patch {patch} does not apply to the release: {result.stdout.strip()}")
+    patched = {}
+    for path in sources:
+        with open(os.path.join(folder, path)) as handle:
+            patched[path] = handle.read()
+    return patched
+
+
 def write_sources(sources, folder):
     os.makedirs(folder, exist_ok=True)
     paths = {}
@@ -422,6 +447,7 @@ def main():
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"))
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
     parser.add_argument("--release", default=RELEASE)
+    parser.add_argument("--release-patch", default=RELEASE_PATCH, help="mends applied to the release read from git")
     parser.add_argument("--release-rtl", help="read the release from this folder instead of git")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "equiv"))
     parser.add_argument("--module", action="append", default=[])
@@ -444,7 +470,8 @@ def main():
                 with open(os.path.join(args.release_rtl, os.path.basename(path))) as handle:
                     release_sources[path] = handle.read()
         else:
-            release_sources = gold_sources(args.release)
+            release_sources = patched_sources(gold_sources(args.release), args.release_patch,
+                                              os.path.join(args.work, "release_patched"))
     except (OSError, ValueError, KeyError, CannotRun) as error:
         print(f"equiv: cannot run, {error}", file=sys.stderr)
         return 2

@@ -140,3 +140,10 @@ def test_record_enable_without_force_lop_fails(interpreter, tmp_path):
     result, counts = verdict(output, "pointer_interpreter")
     assert result == "failed" and "diverges_from_reset" in counts, f"{before} -> {after}\n" + output + errors
     assert "unproven path" in errors
+
+
+def test_mends_that_do_not_apply_cannot_run(tmp_path):
+    patch = os.path.join(CASES, "equiv_bad_mends.patch")
+    code, output, errors = prove("--release-patch", patch, "--module", "store_writer", "--work", str(tmp_path / "work"))
+    assert code == 2, output + errors
+    assert "does not apply to the release" in errors

@@ -140,6 +140,18 @@ def test_adjustment_too_soon_after_ndf_counts_invalid():
     assert interpreter.active == 20
 
 
+def test_adjustment_pattern_too_soon_is_a_new_pointer():
+    # 684 with its I bits inverted is 6
+    interpreter = model.PointerInterpreter()
+    states(interpreter, [h(683)] * 3)
+    assert interpreter.receive(*h(683 ^ 0x2AA)) == ("increment", False)
+    seen = []
+    for _ in range(3):
+        seen.append(interpreter.receive(*h(684 ^ 0x2AA)))
+        seen.append((interpreter.active, interpreter.invalid_count))
+    assert seen == [(None, False), (684, 1), (None, False), (684, 2), (None, True), (6, 0)]
+
+
 def test_ndf_accepted_at_once():
     interpreter = model.PointerInterpreter()
     states(interpreter, [h(10)] * 3)
@@ -184,6 +196,28 @@ def test_eight_ndf_give_lop():
     seen = states(interpreter, words)
     assert seen[-2:] == ["NORM", "LOP"]
     assert interpreter.active == 26
+
+
+def test_new_pointers_before_lop_restart_in_lop():
+    interpreter = model.PointerInterpreter()
+    words = [h(100)] * 3 + [INVALID] * 6 + [h(300)] * 5
+    assert states(interpreter, words) == ["LOP", "LOP"] + ["NORM"] * 8 + ["LOP"] * 3 + ["NORM"]
+    assert interpreter.active == 300
+
+
+def test_new_pointers_in_ais_restart_in_lop():
+    interpreter = model.PointerInterpreter()
+    words = [h(100)] * 3 + [AIS_WORD] * 3 + [INVALID] * 5 + [h(300)] * 2 + [h(500)] * 4
+    assert states(interpreter, words) == (
+        ["LOP", "LOP", "NORM", "NORM", "NORM"] + ["AIS"] * 8 + ["LOP"] * 3 + ["NORM"])
+    assert interpreter.active == 500
+
+
+def test_ndf_leaving_ais_is_the_first_of_eight():
+    interpreter = model.PointerInterpreter()
+    words = [h(100)] * 3 + [AIS_WORD] * 3 + [h(400 + frame, ENABLED) for frame in range(8)]
+    assert states(interpreter, words)[5:] == ["AIS"] + ["NORM"] * 7 + ["LOP"]
+    assert interpreter.active == 406
 
 
 def test_ais_entry_and_exits():

@@ -1,0 +1,957 @@
+module kingfisher_cases_tb;
+
+  import kingfisher_tb_pkg::*;
+
+  // chip pins
+  logic [7:0] w_in_data;
+  logic       w_in_frame;
+  logic       w_in_clk;
+  wire  [7:0] w_out_data;
+  wire        w_out_frame;
+  wire        w_out_clk;
+  logic [7:0] e_in_data;
+  logic       e_in_frame;
+  logic       e_in_clk;
+  wire  [7:0] e_out_data;
+  wire        e_out_frame;
+  wire        e_out_clk;
+  logic       core_clk;
+  logic       eg_clk;
+  logic       sys_fp;
+  logic       rst_n;
+  logic       spi_sclk;
+  logic       spi_cs_n;
+  logic       spi_mosi;
+  wire        spi_miso;
+  wire        irq_n;
+  logic       test_mode;
+  logic       scan_en;
+  wire        bist_done;
+  wire        bist_fail;
+
+  kingfisher dut (
+    .w_in_data   (w_in_data),
+    .w_in_frame  (w_in_frame),
+    .w_in_clk    (w_in_clk),
+    .w_out_data  (w_out_data),
+    .w_out_frame (w_out_frame),
+    .w_out_clk   (w_out_clk),
+    .e_in_data   (e_in_data),
+    .e_in_frame  (e_in_frame),
+    .e_in_clk    (e_in_clk),
+    .e_out_data  (e_out_data),
+    .e_out_frame (e_out_frame),
+    .e_out_clk   (e_out_clk),
+    .core_clk    (core_clk),
+    .eg_clk      (eg_clk),
+    .sys_fp      (sys_fp),
+    .rst_n       (rst_n),
+    .spi_sclk    (spi_sclk),
+    .spi_cs_n    (spi_cs_n),
+    .spi_mosi    (spi_mosi),
+    .spi_miso    (spi_miso),
+    .irq_n       (irq_n),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail)
+  );
+
+  localparam logic [15:0] REG_MAP_COMMIT = 16'h0002;
+  localparam logic [15:0] REG_MAP = 16'h0010;
+  localparam logic [15:0] REG_LOP_STATUS = 16'h0030;
+  localparam logic [15:0] REG_INGRESS_POINTER = 16'h0050;
+  localparam logic [15:0] REG_COUNTER = 16'h0100;
+
+  // run control
+  string test_name = "";
+  int    failures = 0;
+  int    printed = 0;
+
+  function automatic void fail(string message);
+    failures++;
+    if (printed < 60) begin
+      printed++;
+      $display("BENCH FAIL: %s (at %0.2f us)", message, $realtime / 1000.0);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.2f us] %s", $realtime / 1000.0, message);
+  endfunction
+
+  // clocks at the periods of design.json
+  initial begin
+    core_clk = 1'b0;
+    forever #3.5715 core_clk = ~core_clk;
+  end
+
+  initial begin
+    eg_clk = 1'b0;
+    #2.9;
+    forever #6.43 eg_clk = ~eg_clk;
+  end
+
+  initial begin
+    w_in_clk = 1'b0;
+    #1.7;
+    forever #6.4299 w_in_clk = ~w_in_clk;
+  end
+
+  initial begin
+    e_in_clk = 1'b0;
+    #4.3;
+    forever #6.4299 e_in_clk = ~e_in_clk;
+  end
+
+  // line sources
+  localparam int ACT_NONE = 0;
+  localparam int ACT_INC = 1;
+  localparam int ACT_DEC = 2;
+  localparam int ACT_NDF = 3;
+
+  bit         line_on [2];
+  int         in_index [2];
+  int         in_frames [2];
+  int         cut_index [2];
+  logic [7:0] in_byte [2];
+  logic       in_pulse [2];
+
+  int         pointer [24];
+  int         spe [24];
+  int         offset [24];
+  int         last_j1 [24];
+  int         action [24];
+  int         action_pointer [24];
+  int         just [24];
+  logic [7:0] h2_next [24];
+  int         ndf_spe [24];
+  int         sent_inc [24];
+  int         sent_dec [24];
+  int         fresh_spe = 1000;
+
+  event line_frame [2];
+
+  assign w_in_data = in_byte[0];
+  assign w_in_frame = in_pulse[0];
+  assign e_in_data = in_byte[1];
+  assign e_in_frame = in_pulse[1];
+
+  function automatic int spe_mod(int value);
+    return ((value % SPE_BYTES) + SPE_BYTES) % SPE_BYTES;
+  endfunction
+
+  function automatic logic [7:0] spe_byte_value(int path, int number, int spe_offset);
+    return payload(path, 32'(number * 1024 + spe_offset));
+  endfunction
+
+  // fresh SPE numbers for a path whose payload restarts at row 0 under pointer P
+  function automatic void restart_payload(int path);
+    offset[path] = spe_mod(522 - pointer[path]);
+    spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
+    fresh_spe += 100;
+    just[path] = 0;
+  endfunction
+
+  function automatic logic [7:0] next_payload(int path);
+    logic [7:0] value;
+    value = spe_byte_value(path, spe[path], offset[path]);
+    if (offset[path] == 0) begin
+      last_j1[path] = spe[path];
+    end
+    offset[path]++;
+    if (offset[path] == SPE_BYTES) begin
+      offset[path] = 0;
+      spe[path]++;
+    end
+    return value;
+  endfunction
+
+  function automatic logic [7:0] pointer_h1(int path);
+    logic [3:0] flag;
+    logic [9:0] value;
+    if (offset[path] != spe_mod(-pointer[path])) begin
+      fail($sformatf("bench error: path %0d offset %0d does not follow pointer %0d", path, offset[path], pointer[path]));
+    end
+    flag = 4'b0110;
+    value = 10'(pointer[path]);
+    just[path] = 0;
+    case (action[path])
+      ACT_INC: begin
+        value = 10'(pointer[path]) ^ I_BITS;
+        pointer[path] = spe_mod(pointer[path] + 1);
+        just[path] = 1;
+        sent_inc[path]++;
+      end
+      ACT_DEC: begin
+        value = 10'(pointer[path]) ^ D_BITS;
+        pointer[path] = spe_mod(pointer[path] - 1);
+        just[path] = 2;
+        sent_dec[path]++;
+      end
+      ACT_NDF: begin
+        flag = 4'b1001;
+        pointer[path] = action_pointer[path];
+        value = 10'(pointer[path]);
+        offset[path] = spe_mod(-pointer[path]);
+        spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
+        ndf_spe[path] = fresh_spe;
+        await_spe[path] = fresh_spe;
+        await_ndf[path] = 1'b0;
+        await_ais[path] = 0;
+        fresh_spe += 100;
+      end
+      default: ;
+    endcase
+    action[path] = ACT_NONE;
+    h2_next[path] = value[7:0];
+    return {flag, 2'b00, value[9:8]};
+  endfunction
+
+  function automatic logic [7:0] line_byte(int port, int row, int column, int slot);
+    int path;
+    path = port * 12 + slot;
+    if (column < 3) begin
+      if (row == 0) begin
+        return column == 0 ? 8'hF6 : column == 1 ? 8'h28 : 8'(slot + 1);
+      end
+      if (row != 3) begin
+        return 8'h00;
+      end
+      if (column == 0) begin
+        return pointer_h1(path);
+      end
+      if (column == 1) begin
+        return h2_next[path];
+      end
+      return just[path] == 2 ? next_payload(path) : 8'h00;
+    end
+    if (row == 3 && column == 3 && just[path] == 1) begin
+      return 8'h00;
+    end
+    return next_payload(path);
+  endfunction
+
+  // a cut ends the frame at cut_index and starts the next one there with the same pointers
+  function automatic void line_step(int port);
+    int index;
+    if (!line_on[port]) begin
+      in_byte[port] = 8'h00;
+      in_pulse[port] = 1'b0;
+      return;
+    end
+    index = in_index[port];
+    if (index == cut_index[port]) begin
+      cut_index[port] = -1;
+      index = 0;
+      for (int slot = 0; slot < 12; slot++) begin
+        restart_payload(port * 12 + slot);
+      end
+    end
+    in_byte[port] = line_byte(port, index / ROW_BYTES, (index % ROW_BYTES) / 12, index % 12);
+    in_pulse[port] = index == 0;
+    if (index == 0) begin
+      in_frames[port]++;
+      -> line_frame[port];
+    end
+    in_index[port] = (index + 1) % FRAME_BYTES;
+  endfunction
+
+  always @(negedge w_in_clk) begin
+    line_step(0);
+  end
+
+  always @(negedge e_in_clk) begin
+    line_step(1);
+  end
+
+  // sys_fp every 9720 eg_clk cycles, or placed at a west line byte
+  int fp_count = 0;
+  int fp_target = -1;
+  bit fp_moved = 0;
+
+  always @(negedge eg_clk) begin
+    sys_fp <= 1'b0;
+    if (fp_target >= 0 && in_index[0] == fp_target) begin
+      sys_fp <= 1'b1;
+      fp_count = FRAME_BYTES;
+      fp_target = -1;
+      fp_moved = 1'b1;
+      resync[0] = 1'b1;
+      resync[1] = 1'b1;
+    end else if (fp_count > 0) begin
+      fp_count--;
+      if (fp_count == 0) begin
+        sys_fp <= 1'b1;
+        fp_count = FRAME_BYTES;
+      end
+    end
+  end
+
+  // egress slot state, slot s = lane x 12 + slot, fed by path s
+  localparam int KIND_UNKNOWN = 0;
+  localparam int KIND_AIS = 1;
+  localparam int KIND_VALID = 2;
+
+  int         eg_index [2];
+  int         eg_frames [2];
+  bit         resync [2];
+  event       lane_frame [2];
+
+  int         kind [24];
+  int         eg_pointer [24];
+  int         eg_just [24];
+  bit         continued [24];
+  bit         after_ndf [24];
+  bit         have_spe [24];
+  int         current_spe [24];
+  bit         allow [24];
+  bit         armed [24];
+  logic [7:0] h1_seen [24];
+  int         ndf_seen [24];
+  int         ais_seen [24];
+  int         last_ndf_pointer [24];
+  int         bytes_ok [24];
+  int         bytes_bad [24];
+  int         bad_printed [24];
+  int         good_run [24];
+  int         await_spe [24];
+  bit         await_ndf [24];
+  int         await_ais [24];
+  int         first_j1_good [24];
+
+  int         pend_count [24];
+  int         pend_offset [24][800];
+  logic [7:0] pend_value [24][800];
+  bit         pend_armed [24][800];
+
+  function automatic void forget(int slot);
+    kind[slot] = KIND_UNKNOWN;
+    have_spe[slot] = 1'b0;
+    continued[slot] = 1'b0;
+    after_ndf[slot] = 1'b0;
+    pend_count[slot] = 0;
+    good_run[slot] = 0;
+  endfunction
+
+  function automatic void judge(int slot, bit check, int number, int spe_offset, logic [7:0] data);
+    logic [7:0] expected;
+    expected = spe_byte_value(slot, number, spe_offset);
+    if (data == expected) begin
+      good_run[slot]++;
+      if (check) begin
+        bytes_ok[slot]++;
+      end
+      return;
+    end
+    good_run[slot] = 0;
+    if (!check) begin
+      return;
+    end
+    bytes_bad[slot]++;
+    if (bad_printed[slot] < 3) begin
+      bad_printed[slot]++;
+      fail($sformatf("egress slot %0d pointer %0d: SPE byte %0h, expected %0h (path %0d, SPE %0d, offset %0d)", slot,
+                     eg_pointer[slot], data, expected, slot, number, spe_offset));
+    end
+  endfunction
+
+  function automatic void window_start(int slot, logic [7:0] h1, logic [7:0] h2);
+    logic [3:0] flag;
+    int         value;
+    flag = h1[7:4];
+    value = int'({h1[1:0], h2});
+    pend_count[slot] = 0;
+    eg_just[slot] = 0;
+
+    // path AIS
+    if (h1 == 8'hFF && h2 == 8'hFF) begin
+      if (armed[slot] && !allow[slot]) begin
+        fail($sformatf("egress slot %0d sends path AIS on a steady path", slot));
+      end
+      ais_seen[slot]++;
+      if (await_spe[slot] >= 0) begin
+        await_ais[slot]++;
+      end
+      kind[slot] = KIND_AIS;
+      have_spe[slot] = 1'b0;
+      continued[slot] = 1'b0;
+      return;
+    end
+
+    // new data
+    if (flag == 4'b1001 && value <= 782) begin
+      if (armed[slot] && !allow[slot]) begin
+        fail($sformatf("egress slot %0d sends NDF with pointer %0d on a steady path (pointer was %0d)", slot, value,
+                       eg_pointer[slot]));
+      end
+      ndf_seen[slot]++;
+      last_ndf_pointer[slot] = value;
+      if (await_spe[slot] >= 0) begin
+        await_ndf[slot] = 1'b1;
+      end
+      kind[slot] = KIND_VALID;
+      eg_pointer[slot] = value;
+      have_spe[slot] = 1'b0;
+      continued[slot] = 1'b0;
+      after_ndf[slot] = 1'b1;
+      return;
+    end
+
+    // normal pointer, increment or decrement
+    if (flag == 4'b0110 && kind[slot] == KIND_VALID) begin
+      if (value == eg_pointer[slot]) begin
+        eg_just[slot] = 0;
+      end else if (value == int'(10'(eg_pointer[slot]) ^ I_BITS)) begin
+        eg_pointer[slot] = spe_mod(eg_pointer[slot] + 1);
+        eg_just[slot] = 1;
+      end else if (value == int'(10'(eg_pointer[slot]) ^ D_BITS)) begin
+        eg_pointer[slot] = spe_mod(eg_pointer[slot] - 1);
+        eg_just[slot] = 2;
+      end else begin
+        if (armed[slot]) begin
+          fail($sformatf("egress slot %0d moves its pointer from %0d to %0d without NDF", slot, eg_pointer[slot], value));
+        end
+        forget(slot);
+        return;
+      end
+      continued[slot] = have_spe[slot];
+      return;
+    end
+    if (flag == 4'b0110 && value <= 782) begin
+      if (armed[slot]) begin
+        fail($sformatf("egress slot %0d sends pointer %0d without NDF after path AIS", slot, value));
+      end
+      kind[slot] = KIND_VALID;
+      eg_pointer[slot] = value;
+      have_spe[slot] = 1'b0;
+      continued[slot] = 1'b0;
+      return;
+    end
+    if (armed[slot]) begin
+      fail($sformatf("egress slot %0d sends H1 %0h H2 %0h, neither a pointer nor path AIS", slot, h1, h2));
+    end
+    forget(slot);
+  endfunction
+
+  // payload byte at SPE position (H3 of a decrement frame is position -1)
+  function automatic void payload_byte(int slot, int position, logic [7:0] data);
+    int spe_offset;
+    int number;
+    if (kind[slot] == KIND_AIS) begin
+      if (armed[slot] && data != 8'hFF) begin
+        fail($sformatf("egress slot %0d SPE byte %0h in path AIS", slot, data));
+      end
+      return;
+    end
+    if (kind[slot] != KIND_VALID) begin
+      return;
+    end
+    if (eg_just[slot] == 1 && position == 0) begin
+      return;
+    end
+    spe_offset = spe_mod(position - eg_pointer[slot]);
+
+    // J1: the SPE number follows on from the last J1, or after NDF it is the ingress SPE whose J1 was sent last
+    if (spe_offset == 0) begin
+      number = continued[slot] ? current_spe[slot] + 1 : last_j1[slot];
+      if (await_spe[slot] >= 0 && await_ndf[slot]) begin
+        logic [7:0] expected;
+        expected = spe_byte_value(slot, await_spe[slot], 0);
+        if (data != expected || number != await_spe[slot]) begin
+          fail($sformatf("egress slot %0d: first J1 after its NDF (pointer %0d, %0d path AIS frames) is %0h, expected %0h, the J1 of SPE %0d that the ingress NDF started (the bench dates this J1 to SPE %0d)",
+                         slot, eg_pointer[slot], await_ais[slot], data, expected, await_spe[slot], number));
+        end else begin
+          first_j1_good[slot]++;
+          note($sformatf("egress slot %0d: first J1 after its NDF (pointer %0d, %0d path AIS frames) is the J1 of SPE %0d",
+                         slot, eg_pointer[slot], await_ais[slot], number));
+        end
+        await_spe[slot] = -1;
+      end
+      if (number < 0) begin
+        forget(slot);
+        return;
+      end
+      for (int i = 0; i < pend_count[slot]; i++) begin
+        judge(slot, pend_armed[slot][i], number - 1, pend_offset[slot][i], pend_value[slot][i]);
+      end
+      pend_count[slot] = 0;
+      after_ndf[slot] = 1'b0;
+      current_spe[slot] = number;
+      have_spe[slot] = 1'b1;
+      continued[slot] = 1'b1;
+      judge(slot, armed[slot], number, 0, data);
+      return;
+    end
+
+    // bytes ahead of the first J1 after NDF belong to no SPE that a pointer started, so they are not judged
+    if (continued[slot]) begin
+      judge(slot, armed[slot], current_spe[slot], spe_offset, data);
+    end else if (position < eg_pointer[slot] && !after_ndf[slot] && pend_count[slot] < 800) begin
+      pend_offset[slot][pend_count[slot]] = spe_offset;
+      pend_value[slot][pend_count[slot]] = data;
+      pend_armed[slot][pend_count[slot]] = armed[slot];
+      pend_count[slot]++;
+    end
+  endfunction
+
+  function automatic void egress_byte(int lane, int row, int column, int slot_index, logic [7:0] data);
+    int slot;
+    slot = lane * 12 + slot_index;
+    if (column < 3) begin
+      if (row != 3) begin
+        return;
+      end
+      if (column == 0) begin
+        h1_seen[slot] = data;
+      end else if (column == 1) begin
+        window_start(slot, h1_seen[slot], data);
+      end else if (kind[slot] == KIND_VALID && eg_just[slot] == 2) begin
+        payload_byte(slot, -1, data);
+      end else if (armed[slot] && kind[slot] != KIND_UNKNOWN && data != (kind[slot] == KIND_AIS ? 8'hFF : 8'h00)) begin
+        fail($sformatf("egress slot %0d H3 %0h", slot, data));
+      end
+      return;
+    end
+    payload_byte(slot, row >= 3 ? (row - 3) * 87 + column - 3 : 522 + row * 87 + column - 3, data);
+  endfunction
+
+  function automatic void lane_break(int lane);
+    for (int t = 0; t < 12; t++) begin
+      forget(lane * 12 + t);
+    end
+  endfunction
+
+  // a moved sys_fp leaves the bytes up to the next frame start undefined
+  function automatic void lane_sample(int lane, logic [7:0] data, logic frame);
+    int index;
+    if (frame) begin
+      if (eg_index[lane] >= 0 && eg_index[lane] != FRAME_BYTES) begin
+        if (!resync[lane]) begin
+          fail($sformatf("egress lane %0d frame of %0d bytes", lane, eg_index[lane]));
+        end
+        lane_break(lane);
+      end
+      resync[lane] = 1'b0;
+      eg_index[lane] = 0;
+      eg_frames[lane]++;
+      -> lane_frame[lane];
+    end
+    if (eg_index[lane] < 0 || resync[lane]) begin
+      return;
+    end
+    if (eg_index[lane] >= FRAME_BYTES) begin
+      fail($sformatf("egress lane %0d sends no frame pulse after 9720 bytes", lane));
+      eg_index[lane] = -1;
+      lane_break(lane);
+      return;
+    end
+    index = eg_index[lane];
+    eg_index[lane]++;
+    egress_byte(lane, index / ROW_BYTES, (index % ROW_BYTES) / 12, index % 12, data);
+  endfunction
+
+  always @(negedge eg_clk) begin
+    lane_sample(0, w_out_data, w_out_frame);
+    lane_sample(1, e_out_data, e_out_frame);
+  end
+
+  // SPI master, mode 0, one frame at a time from the main thread
+  task automatic spi_frame(input logic [7:0] command, input logic [15:0] address, input logic [31:0] data,
+                           output logic [31:0] result);
+    logic [63:0] bits;
+    bits = {command, address, 8'h00, data};
+    result = '0;
+    spi_cs_n = 1'b0;
+    for (int b = 0; b < 64; b++) begin
+      spi_mosi = bits[63 - b];
+      #49.0;
+      if (b >= 32) begin
+        result[63 - b] = spi_miso;
+      end
+      #1.0;
+      spi_sclk = 1'b1;
+      #50.0;
+      spi_sclk = 1'b0;
+    end
+    #50.0;
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #250.0;
+  endtask
+
+  task automatic write_reg(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    spi_frame(8'h02, address, data, ignored);
+  endtask
+
+  task automatic read_reg(input logic [15:0] address, output logic [31:0] data);
+    spi_frame(8'h03, address, 32'h0, data);
+  endtask
+
+  // waits
+  task automatic wait_lane_frames(input int lane, input int frames);
+    repeat (frames) begin
+      @(lane_frame[lane]);
+    end
+  endtask
+
+  task automatic wait_line_row(input int port, input int row);
+    @(line_frame[port]);
+    #(real'(row * ROW_BYTES) * 12.8598);
+  endtask
+
+  // every slot of the mask valid with its last 200 SPE bytes right, within a number of frames
+  task automatic settle(input string what, input logic [23:0] slots, input int frames);
+    bit done;
+    for (int f = 0; f <= frames; f++) begin
+      done = 1'b1;
+      for (int slot = 0; slot < 24; slot++) begin
+        if (slots[slot] && (kind[slot] != KIND_VALID || good_run[slot] < 200)) begin
+          done = 1'b0;
+        end
+      end
+      if (done) begin
+        note($sformatf("%s: every egress slot carries its path", what));
+        return;
+      end
+      wait_lane_frames(0, 1);
+    end
+    for (int slot = 0; slot < 24; slot++) begin
+      if (slots[slot] && (kind[slot] != KIND_VALID || good_run[slot] < 200)) begin
+        fail($sformatf("%s: egress slot %0d does not carry path %0d after %0d frames (window kind %0d)", what, slot,
+                       slot, frames, kind[slot]));
+      end
+    end
+  endtask
+
+  function automatic void set_armed(logic [23:0] slots, bit value);
+    for (int slot = 0; slot < 24; slot++) begin
+      if (slots[slot]) begin
+        armed[slot] = value;
+      end
+    end
+  endfunction
+
+  function automatic void set_allow(logic [23:0] slots, bit value);
+    for (int slot = 0; slot < 24; slot++) begin
+      if (slots[slot]) begin
+        allow[slot] = value;
+      end
+    end
+  endfunction
+
+  // reset, both lines with the given pointers, slot s of each lane mapped to path s of its side
+  task automatic bring_up(input int first_pulse);
+    logic [31:0] value;
+    rst_n = 1'b0;
+    #1000.0;
+    rst_n = 1'b1;
+    #200.0;
+    macro_checking = 1;
+    for (int path = 0; path < 24; path++) begin
+      restart_payload(path);
+    end
+    fp_target = first_pulse;
+    line_on[0] = 1'b1;
+    line_on[1] = 1'b1;
+    for (int slot = 0; slot < 24; slot++) begin
+      write_reg(REG_MAP + 16'(slot), {26'd0, 1'b1, 1'(slot / 12), 4'(slot % 12)});
+    end
+    write_reg(REG_MAP_COMMIT, 32'h1);
+    wait_lane_frames(0, 4);
+    settle("bring-up", 24'hFFFFFF, 8);
+    read_reg(REG_LOP_STATUS, value);
+    if (value[23:0] != 24'h0) begin
+      fail($sformatf("LOP_STATUS %h after bring-up", value));
+    end
+  endtask
+
+  task automatic expect_ingress_pointer(input int path, input int expected);
+    logic [31:0] value;
+    read_reg(REG_INGRESS_POINTER + 16'(path), value);
+    if (value[17:16] != 2'd0 || int'(value[9:0]) != expected) begin
+      fail($sformatf("INGRESS_POINTER[%0d] reads %h, expected pointer %0d in state valid", path, value, expected));
+    end
+  endtask
+
+  // NDF on a path in the frame after the next west frame start
+  task automatic send_ndf(input int path, input int value);
+    wait_line_row(path / 12, 1);
+    action_pointer[path] = value;
+    action[path] = ACT_NDF;
+    while (action[path] != ACT_NONE) begin
+      #(1000.0);
+    end
+  endtask
+
+  function automatic int decision_offset(int egress_pointer);
+    return egress_pointer <= 128 ? 128 - egress_pointer : 911 - egress_pointer;
+  endfunction
+
+  // fault 1: path 0 takes NDF to 750 while egress slot 0's H1 decision lies shortly after the realign
+  task automatic run_recentre();
+    int places [4] = '{128, 344, 656, 1112};
+    int trials;
+    note("recentre: path 0 at pointer 357 takes NDF to 750, egress slot 0 decides at four phases after the realign");
+    for (int path = 0; path < 24; path++) begin
+      pointer[path] = (path * 131 + 50) % SPE_BYTES;
+    end
+    pointer[0] = 357;
+    bring_up(places[0]);
+    set_armed(24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b0);
+    trials = 0;
+    for (int trial = 0; trial < 4; trial++) begin
+      int ndf_before;
+      int decided;
+
+      // egress frame placed against the west frame, every slot recentres after the restart
+      if (trial > 0) begin
+        set_allow(24'hFFFFFF, 1'b1);
+        fp_moved = 1'b0;
+        fp_target = places[trial];
+        while (!fp_moved) begin
+          #(1000.0);
+        end
+        wait_lane_frames(0, 3);
+        settle($sformatf("trial %0d, sys_fp at west byte %0d", trial, places[trial]), 24'hFFFFFF, 4);
+        set_allow(24'hFFFFFF, 1'b0);
+      end
+
+      // the realign under test
+      ndf_before = ndf_seen[0];
+      allow[0] = 1'b1;
+      send_ndf(0, 750);
+      expect_ingress_pointer(0, 750);
+      wait_lane_frames(0, 3);
+      if (ndf_seen[0] == ndf_before) begin
+        fail($sformatf("trial %0d: egress slot 0 sent no NDF within 3 frames of the ingress NDF", trial));
+      end else begin
+        decided = decision_offset(last_ndf_pointer[0]) - (SPE_BYTES - 750);
+        note($sformatf("trial %0d: slot 0 recentred with pointer %0d, its decision came %0d path-0 bytes after the realign",
+                       trial, last_ndf_pointer[0], decided));
+        if (decided < 1 || decided > 95) begin
+          fail($sformatf("trial %0d: the decision came %0d path-0 bytes after the realign, outside the 1 to 95 this trial places it in",
+                         trial, decided));
+        end
+      end
+      if (await_spe[0] >= 0) begin
+        fail($sformatf("trial %0d: egress slot 0 showed no J1 after its NDF", trial));
+        await_spe[0] = -1;
+      end
+      allow[0] = 1'b0;
+      wait_lane_frames(0, 3);
+
+      // back to 357, a realign whose recentre needs no wait
+      allow[0] = 1'b1;
+      send_ndf(0, 357);
+      wait_lane_frames(0, 3);
+      if (await_spe[0] >= 0) begin
+        fail($sformatf("trial %0d: egress slot 0 showed no J1 after its NDF back to 357", trial));
+        await_spe[0] = -1;
+      end
+      allow[0] = 1'b0;
+      wait_lane_frames(0, 1);
+      trials++;
+    end
+    if (first_j1_good[0] != 2 * trials) begin
+      fail($sformatf("egress slot 0: %0d of %0d first J1 checks passed", first_j1_good[0], 2 * trials));
+    end
+  endtask
+
+  // fault 2: the west framer cuts a frame in row 5 and starts the next with the same pointers
+  task automatic run_reframe();
+    int justified [6] = '{1, 4, 9, 14, 19, 22};
+    int before_ok [24];
+    int before_bad [24];
+    int ndf_before [24];
+    logic [31:0] value;
+    int ndf_steady [24];
+    int ais_steady [24];
+    note("reframe: steady frames with justifications, then a west frame cut in row 5 with unchanged pointers");
+    for (int path = 0; path < 24; path++) begin
+      pointer[path] = (path * 67 + 30) % SPE_BYTES;
+    end
+
+    // sys_fp 344 bytes after the cut's place, so the recentres come about 24 path bytes after position 0
+    bring_up(5 * ROW_BYTES + 40 * 12 + 344);
+    set_armed(24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b0);
+    for (int slot = 0; slot < 24; slot++) begin
+      ndf_steady[slot] = ndf_seen[slot];
+      ais_steady[slot] = ais_seen[slot];
+    end
+
+    // steady frames: increments and decrements four frames apart, none may move an egress slot
+    for (int i = 0; i < 6; i++) begin
+      read_reg(REG_COUNTER + 16'(justified[i]), value);
+      read_reg(REG_COUNTER + 16'(24 + justified[i]), value);
+    end
+    for (int frame = 0; frame < 12; frame++) begin
+      wait_line_row(0, 1);
+      for (int i = 0; i < 6; i++) begin
+        if ((frame + i) % 4 == 0) begin
+          action[justified[i]] = ((frame + i) / 4) % 2 == 0 ? ACT_INC : ACT_DEC;
+        end
+      end
+    end
+    wait_lane_frames(0, 2);
+    for (int i = 0; i < 6; i++) begin
+      int path;
+      path = justified[i];
+      read_reg(REG_COUNTER + 16'(path), value);
+      if (int'(value) != sent_inc[path]) begin
+        fail($sformatf("path %0d: %0d increments accepted of %0d sent", path, value, sent_inc[path]));
+      end
+      read_reg(REG_COUNTER + 16'(24 + path), value);
+      if (int'(value) != sent_dec[path]) begin
+        fail($sformatf("path %0d: %0d decrements accepted of %0d sent", path, value, sent_dec[path]));
+      end
+    end
+    for (int slot = 0; slot < 24; slot++) begin
+      if (ndf_seen[slot] != ndf_steady[slot] || ais_seen[slot] != ais_steady[slot]) begin
+        fail($sformatf("egress slot %0d: %0d NDF and %0d path AIS frames in the steady frames", slot,
+                       ndf_seen[slot] - ndf_steady[slot], ais_seen[slot] - ais_steady[slot]));
+      end
+    end
+    note("steady frames: no egress slot left its pointer");
+
+    // the cut, then three frames for the west-fed slots to recentre
+    for (int slot = 0; slot < 12; slot++) begin
+      ndf_before[slot] = ndf_seen[slot];
+    end
+    wait_line_row(0, 4);
+    cut_index[0] = 5 * ROW_BYTES + 40 * 12;
+    for (int slot = 0; slot < 12; slot++) begin
+      ais_steady[slot] = ais_seen[slot];
+    end
+    set_armed(24'h000FFF, 1'b0);
+    set_allow(24'h000FFF, 1'b1);
+    note("west frame cut in row 5, column 40");
+    wait_lane_frames(0, 3);
+    for (int slot = 0; slot < 12; slot++) begin
+      if (ndf_seen[slot] == ndf_before[slot]) begin
+        fail($sformatf("egress slot %0d sent no NDF within 3 frames of the reframe", slot));
+      end else begin
+        note($sformatf("egress slot %0d recentred with pointer %0d after %0d path AIS frames (path pointer %0d)", slot,
+                       last_ndf_pointer[slot], ais_seen[slot] - ais_steady[slot], pointer[slot]));
+      end
+    end
+
+    // then every west-fed byte under its pointer, for four frames
+    for (int slot = 0; slot < 24; slot++) begin
+      before_ok[slot] = bytes_ok[slot];
+      before_bad[slot] = bytes_bad[slot];
+    end
+    set_allow(24'h000FFF, 1'b0);
+    set_armed(24'h000FFF, 1'b1);
+    wait_lane_frames(0, 4);
+    for (int slot = 0; slot < 24; slot++) begin
+      int good;
+      int bad;
+      good = bytes_ok[slot] - before_ok[slot];
+      bad = bytes_bad[slot] - before_bad[slot];
+      if (bad > 0 || good < 4 * 700) begin
+        fail($sformatf("egress slot %0d: %0d SPE bytes right and %0d wrong in the four frames from the third after the cut",
+                       slot, good, bad));
+      end
+    end
+    read_reg(REG_LOP_STATUS, value);
+    if (value[23:0] != 24'h0) begin
+      fail($sformatf("LOP_STATUS %h after the reframe", value));
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "";
+    end
+    rst_n = 1'b1;
+    spi_sclk = 1'b0;
+    spi_cs_n = 1'b0;
+    spi_mosi = 1'b0;
+    sys_fp = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      line_on[port] = 1'b0;
+      in_index[port] = 0;
+      in_frames[port] = 0;
+      cut_index[port] = -1;
+      in_byte[port] = 8'h00;
+      in_pulse[port] = 1'b0;
+      eg_index[port] = -1;
+      eg_frames[port] = 0;
+      resync[port] = 1'b1;
+    end
+    for (int path = 0; path < 24; path++) begin
+      pointer[path] = 0;
+      spe[path] = 0;
+      offset[path] = 0;
+      last_j1[path] = -1;
+      action[path] = ACT_NONE;
+      action_pointer[path] = 0;
+      just[path] = 0;
+      h2_next[path] = 8'h00;
+      ndf_spe[path] = -1;
+      sent_inc[path] = 0;
+      sent_dec[path] = 0;
+      forget(path);
+      eg_pointer[path] = 0;
+      eg_just[path] = 0;
+      current_spe[path] = 0;
+      allow[path] = 1'b1;
+      armed[path] = 1'b0;
+      h1_seen[path] = 8'h00;
+      ndf_seen[path] = 0;
+      ais_seen[path] = 0;
+      last_ndf_pointer[path] = -1;
+      bytes_ok[path] = 0;
+      bytes_bad[path] = 0;
+      bad_printed[path] = 0;
+      await_spe[path] = -1;
+      await_ndf[path] = 1'b0;
+      await_ais[path] = 0;
+      first_j1_good[path] = 0;
+    end
+    #1.0;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+    fork
+      begin
+        #(12.0e6);
+        fail($sformatf("watchdog: test %s still running", test_name));
+        $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "recentre": run_recentre();
+      "reframe": run_reframe();
+      default: fail($sformatf("unknown test '%s', use +test=recentre or +test=reframe", test_name));
+    endcase
+    begin
+      longint total;
+      total = 0;
+      for (int slot = 0; slot < 24; slot++) begin
+        total += bytes_ok[slot];
+        if (bytes_bad[slot] > 0) begin
+          fail($sformatf("egress slot %0d: %0d SPE bytes wrong under its pointer, %0d right", slot, bytes_bad[slot],
+                         bytes_ok[slot]));
+        end
+      end
+      note($sformatf("%0d egress SPE bytes checked right against their ingress offsets", total));
+    end
+    if (macro_errors > 0) begin
+      fail($sformatf("the macro model reported %0d violations of its pin rules", macro_errors));
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
+    end
+    $finish;
+  end
+
+endmodule
