@@ -171,7 +171,9 @@ Both ingress ports and both egress ports carry STS-12 (STM-4) byte-wide, one byt
 frame is 9 rows of 1,080 bytes, 9,720 bytes in 125 us. Within a row, byte column x 12 + slot is
 column 0 to 89 of STS-1 time slot 0 to 11. STS-3 number k (0 to 3) is made of slots k, k + 4 and
 k + 8. The frame pin (in_frame, out_frame) is high with the first byte of the frame (row 0,
-column 0, slot 0) and low otherwise.
+column 0, slot 0) and low otherwise. An ingress frame pin that comes where the chip does not expect
+it starts a new frame count there, and each egress slot fed by a path whose SPE then lies elsewhere
+recentres with NDF.
 
 Columns 0 to 2 of each slot are transport overhead (TOH). Row 0 holds A1, A2 and J0 in columns 0,
 1 and 2, and row 3 holds H1, H2 and H3. Columns 3 to 89 are SPE columns. The byte in SPE column c
@@ -241,7 +243,9 @@ LOS, a group that is not valid, or a side in reset), when it maps a group member
 a group master from a slot other than 0 to 3 of the lane. A slot sends NDF with a new pointer
 after its source becomes valid, after a map change, after a realign of its source, after a store
 underflow or overflow, after missing data (for example during a BIST run) and after an egress
-restart. Justifications are at most one in any four frames.
+restart. Justifications are at most one in any four frames. When the J1 byte that such an NDF
+would point at was written before the realign of its source, the slot sends path AIS for one frame
+first, so the first J1 after the NDF is always the one that the source carried.
 
 From the cycle in which a slot's source stops being valid, or its map entry or role changes, the
 slot sends 0xFF in its SPE bytes until its next H1, which carries path AIS or NDF.

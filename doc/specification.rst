@@ -243,6 +243,15 @@ offset 0 and every byte written since the realign has a consistent offset. Loadi
 J1 byte is not enough, because an egress slot that recentres between the realign and the J1 byte
 would take its pointer from an old offset and keep it.
 
+O is also held to the frame position. At position 0 of every frame of a valid master or single path
+the writer compares O with the value that the active pointer gives, which after that position is
+(784 - P) mod 783 whatever the frame's justification. When they differ, as after a frame bit that
+reloaded the position counter, O is set to that value and the path realigns.
+
+For each path the writer also keeps a flag that the byte of offset 0 has been written under the
+current alignment. A realign, a load of O and a payload byte that is not written clear it. The
+egress uses it to keep bytes written before a realign out of a new SPE.
+
 Bank arbitration
 ----------------
 
@@ -290,12 +299,13 @@ table changes nothing else, so an NDF enabled in LOP is not accepted.
    * - new
      - NDF normal, P in 0..782, and none of the above
    * - invalid
-     - anything else, including an NDF that decodes to neither value, an NDF enabled or new
-       pointer with P above 782, and an increment or decrement pattern that comes too soon
+     - anything else, including an NDF that decodes to neither value and an NDF enabled or new
+       pointer with P above 782
 
 The S bits are ignored. "Too soon" means that fewer than three frames lie between the previous
 increment, decrement or accepted NDF and this frame, so adjustments are accepted in frames n and
-n + 4 at the closest.
+n + 4 at the closest. A pattern of inverted I or D bits that comes too soon is a new pointer when P
+is in 0..782, and three equal ones are accepted.
 
 .. list-table:: Transitions of a path that is not a group member
    :header-rows: 1
@@ -380,7 +390,8 @@ Realign, LOS and clear
 
 A path realigns when a new pointer is accepted (NDF or three equal new pointers), when it enters
 NORM or CONC from another state, when its group becomes valid, when the CONCAT bit of its STS-3
-changes, and when its side's soft reset ends. A realign sets recentre pending in every egress slot
+changes, when its side's soft reset ends, and when the writer finds O out of step with the pointer
+at position 0. A realign sets recentre pending in every egress slot
 that the path feeds. LOS and a soft reset put every path of the side in LOP (members in LOPC).
 
 Counter events are one per cycle at most per port: increment, decrement and accepted NDF of a
@@ -417,7 +428,10 @@ is taken at the slot's H1 for single and master slots, with fill = W[source] - R
 #. Recentre, if recentre pending is set, or on underflow (fill <= 8), or on overflow
    (fill >= 248). R = W - 128, o = (O[source] - 128) mod 783, P = (783 - o) mod 783, NDF 1001 is
    sent with P, and the spacing restarts at 0. Members follow. An underflow or overflow of a slot
-   that was already carrying its source raises a store event.
+   that was already carrying its source raises a store event. When O[source] is 1 to 128, the byte
+   sent as J1 is the one at W - O[source], already in the store. If the source's offset-0 flag is
+   clear, that byte was written before the last realign, so the slot sends path AIS in this frame
+   instead, keeps recentre pending and recentres at its next H1.
 #. Otherwise, if the spacing is at least 3 and fill < fill_low, increment. The pointer is sent with
    its I bits inverted, position 0 carries a stuff byte, and P + 1 applies from this frame.
 #. Otherwise, if the spacing is at least 3 and fill > fill_high, decrement. The pointer is sent
@@ -925,6 +939,13 @@ figures below.
    * - bist_cycles
      - BIST run, core cycles from start to done
      - at most 3,000
+
+Two further benches run in CI. A unit bench of the pointer interpreter (``make unit-benches``)
+drives pointer words at its pins and checks the counts across changes of state and the new pointers
+that come as too-soon adjustment patterns. A chip bench of its own (``make chip-cases``) checks, at
+the pins, that the first J1 after an egress NDF that follows a realign is the J1 that the source
+carried, at four decision phases, and that every west slot carries its bytes at the pointer's
+offsets again within three frames of a west reframe with unchanged pointers.
 
 Utilization, the keep-out, pin sides, macro orientation, scan chain lengths and the scan shift
 simulation are measured by the project's own scripts. Flat timing needs no extra check because the
