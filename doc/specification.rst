@@ -233,7 +233,8 @@ The store writer keeps, for each path, W (8 bits, the address of the next byte t
 (10 bits, the SPE offset of that byte, with J1 at offset 0). Every written byte is stored at W, and
 then W and O advance (O modulo 783). The bytes written are every SPE-column byte of a valid path
 except position 0 in a frame with an increment, and H3 in a frame with a decrement. Bytes of a path
-that is not valid (LOP, AIS, LOS, or a group that is not valid) are not written and W stays.
+that is not valid (LOP, AIS, LOS, or a group that is not valid) are not written and W stays, while
+O still advances with every payload position.
 
 When the J1 reference of a path moves (a realign, listed under `Pointer processing`_), O is loaded
 from the new pointer P so that the next byte written carries its offset under the new pointer.
@@ -431,7 +432,8 @@ is taken at the slot's H1 for single and master slots, with fill = W[source] - R
    that was already carrying its source raises a store event. When O[source] is 1 to 128, the byte
    sent as J1 is the one at W - O[source], already in the store. If the source's offset-0 flag is
    clear, that byte was written before the last realign, so the slot sends path AIS in this frame
-   instead, keeps recentre pending and recentres at its next H1.
+   instead, keeps recentre pending and recentres at its next H1. A store event that the held
+   decision owed is raised by that recentre.
 #. Otherwise, if the spacing is at least 3 and fill < fill_low, increment. The pointer is sent with
    its I bits inverted, position 0 carries a stuff byte, and P + 1 applies from this frame.
 #. Otherwise, if the spacing is at least 3 and fill > fill_high, decrement. The pointer is sent

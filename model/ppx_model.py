@@ -267,6 +267,7 @@ class IngressPort:
         self.write_pointer = [0] * SLOTS
         self.offset = [0] * SLOTS
         self.realign_count = [0] * SLOTS
+        self.j1_stored = [False] * SLOTS
         self.frame_adjust = [None] * SLOTS
         self.last_write = [None] * SLOTS
         self.h1 = [0] * SLOTS
@@ -293,12 +294,12 @@ class IngressPort:
                 for slot in (group + 4, group + 8):
                     self.interpreters[slot] = self._interpreter(slot)
                 for slot in (group, group + 4, group + 8):
-                    self.realign_count[slot] += 1
+                    self._count_realign(slot)
 
     def clear(self):
         for slot in range(SLOTS):
             self.interpreters[slot].reset()
-            self.realign_count[slot] += 1
+            self._count_realign(slot)
 
     def loss_of_signal(self):
         for interpreter in self.interpreters:
@@ -351,7 +352,7 @@ class IngressPort:
         if self.is_member(slot):
             self.frame_adjust[slot] = self.frame_adjust[master]
             if interpreter.receive(h1, h2):
-                self.realign_count[slot] += 1
+                self._count_realign(slot)
                 if self.path_valid(master):
                     self._realign(master)
             return
@@ -366,15 +367,28 @@ class IngressPort:
         # the next byte written takes its offset from the new pointer, so no byte before J1 keeps an old offset
         first = {"increment": 1, "decrement": -1}.get(self.frame_adjust[slot], 0)
         self.offset[slot] = (first - self.interpreters[slot].active) % SPE_BYTES
+        self._count_realign(slot)
+
+    def _count_realign(self, slot):
         self.realign_count[slot] += 1
+        self.j1_stored[slot] = False
 
     def _spe_byte(self, slot, position, value):
-        if position == 0 and self.frame_adjust[slot] == "increment":
-            return
-        self._write(slot, value)
+        if not (position == 0 and self.frame_adjust[slot] == "increment"):
+            self._write(slot, value)
+        if position == 0 and self.path_valid(slot) and not self.is_member(slot):
+            self._check_offset(slot)
+
+    def _check_offset(self, slot):
+        # after position 0, O is 784 - P whatever the justification, so a reframe that left O behind is caught here
+        expected = (1 - self.pointer_value(slot)) % SPE_BYTES
+        if self.offset[slot] != expected:
+            self.offset[slot] = expected
+            self._count_realign(slot)
 
     def _write(self, slot, value):
         if not self.path_valid(slot):
+            self.j1_stored[slot] = False
             return
         if self.is_member(slot):
             # a member takes the address and offset that its master's byte of this column used
@@ -387,6 +401,8 @@ class IngressPort:
         if self.received is not None:
             self.received[slot].append((value, offset))
         self.last_write[slot] = (address, offset)
+        if offset == 0 and not self.is_member(slot):
+            self.j1_stored[slot] = True
         self.write_pointer[slot] = (address + 1) % STORE_BYTES
         self.offset[slot] = (offset + 1) % SPE_BYTES
 
@@ -397,6 +413,7 @@ class SlotState:
         self.pointer = 0
         self.spacing = 0
         self.recentre_pending = True
+        self.store_owed = False
         self.role = "ais"
         self.source = None
         self.master = None
@@ -479,6 +496,7 @@ class EgressLane:
         if not valid:
             state.sending_ais = True
             state.recentre_pending = True
+            state.store_owed = False
             state.h1, state.h2 = AIS_BYTE, AIS_BYTE
             return
         port, slot = state.source
@@ -491,8 +509,18 @@ class EgressLane:
         check = state.spacing
         state.spacing = min(state.spacing + 1, ADJUST_SPACING)
         if state.recentre_pending or fill <= UNDERFLOW or fill >= OVERFLOW:
-            if not state.recentre_pending:
+            source_offset = self.ports[port].offset[slot]
+            if 0 < source_offset <= FILL_CENTRE and not self.ports[port].j1_stored[slot]:
+                # the byte at W - O would go out as J1 but was written before the realign, so wait a frame in AIS
+                state.store_owed = state.store_owed or not state.recentre_pending
+                state.sending_ais = True
+                state.recentre_pending = True
+                state.spacing = check
+                state.h1, state.h2 = AIS_BYTE, AIS_BYTE
+                return
+            if not state.recentre_pending or state.store_owed:
                 self.events.append((index, "store"))
+            state.store_owed = False
             write_pointer = self.ports[port].write_pointer[slot]
             offset = (self.ports[port].offset[slot] - FILL_CENTRE) % SPE_BYTES
             state.read_pointer = (write_pointer - FILL_CENTRE) % STORE_BYTES

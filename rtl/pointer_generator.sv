@@ -407,7 +407,8 @@ module pointer_generator (
   assign increment = justify & (d2_fill < fill_low);
   assign decrement = justify & ~increment & (d2_fill > fill_high);
 
-  // a recentre that would come too early sends path AIS and waits for the next frame
+  // a recentre that would come too early sends path AIS and waits for the next frame, and a store event
+  // that it owes is raised by that recentre
   logic hold;
 
   assign hold = ~d2_ais & d2_early & centre;
@@ -417,6 +418,7 @@ module pointer_generator (
   logic [1:0] d3_kind;
   logic       d3_ais;
   logic       d3_hold;
+  logic       d3_owed;
   logic       d3_store;
   logic [7:0] d3_centre_read;
   logic [9:0] d3_centre_pointer;
@@ -429,6 +431,7 @@ module pointer_generator (
       d3_kind <= KIND_NONE;
       d3_ais <= 1'b0;
       d3_hold <= 1'b0;
+      d3_owed <= 1'b0;
       d3_store <= 1'b0;
       d3_centre_read <= '0;
       d3_centre_pointer <= '0;
@@ -438,6 +441,7 @@ module pointer_generator (
       d3_slot <= d2_slot;
       d3_ais <= d2_ais | hold;
       d3_hold <= hold;
+      d3_owed <= hold & (d2_cause | (d2_running & (underflow | overflow)));
       d3_store <= ~d2_ais & ~hold & (d2_cause | (d2_running & (underflow | overflow)));
       d3_centre_read <= d2_centre_read;
       d3_centre_pointer <= d2_centre_pointer;
@@ -539,6 +543,7 @@ module pointer_generator (
                            | (read_error[t] & running[t])
                            | held;
         store_cause[t] <= (store_cause[t] & ~captured[t])
+                        | (decided & d3_owed)
                         | (stepped & step_missing)
                         | (read_error[t] & running[t]);
         if (changed[t] | ~source_valid[t] | held) begin

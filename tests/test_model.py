@@ -346,6 +346,67 @@ def test_group_becomes_valid_in_an_increment_frame():
     assert port.offset[4] == port.offset[0]
 
 
+# offset held to the frame position, members 6 and 10 with their master's pointer
+REFRAME_POINTERS = [0, 1, 782, 750, 400, 10, 782, 522, 261, 100, 782, 5]
+
+
+def test_reframe_with_unchanged_pointers_realigns_once():
+    # slot 2 is a group master with members 6 and 10, slot 11 stays in AIS
+    source = model.LineSource(REFRAME_POINTERS, seed=11, concat=0b0100)
+    port = model.IngressPort(concat=0b0100, record=True)
+    actions = {11: "ais"}
+    for _ in range(4):
+        port.receive_frame(source.frame(actions))
+    valid = [slot for slot in range(12) if port.path_valid(slot)]
+    assert valid == list(range(11))
+    before = list(port.realign_count)
+
+    # the line starts a new frame in row 6, so the rest of that frame never arrives
+    frame = source.frame(actions)
+    for index in range(6 * model.ROW_BYTES + 500):
+        port.receive(*model.byte_place(index), frame[index])
+
+    # position 0 of every slot, then the rest
+    frame = source.frame(actions)
+    checked = model.byte_index(3, 3, 11) + 1
+    for index in range(checked):
+        port.receive(*model.byte_place(index), frame[index])
+    settled = [len(port.received[slot]) for slot in range(12)]
+    for index in range(checked, model.FRAME_BYTES):
+        port.receive(*model.byte_place(index), frame[index])
+    for _ in range(2):
+        port.receive_frame(source.frame(actions))
+
+    for slot in valid:
+        assert follows(port.received[slot][settled[slot]:], source.paths[slot].sent), slot
+    realigns = [after - earlier for earlier, after in zip(before, port.realign_count)]
+    assert realigns == [1, 1, 1, 1, 1, 1, 0, 1, 1, 1, 0, 0]
+
+
+def test_steady_run_raises_no_offset_realign():
+    source = model.LineSource(REFRAME_POINTERS, seed=13, concat=0b0100)
+    port = model.IngressPort(concat=0b0100, record=True)
+    for _ in range(3):
+        port.receive_frame(source.frame())
+    before = list(port.realign_count)
+
+    # adjustments four frames apart, across the wrap of 0 and 782
+    plan = {
+        1: {0: "decrement", 2: "increment", 3: "increment"},
+        5: {1: "decrement", 2: "decrement", 4: "increment"},
+        9: {0: "increment", 2: "increment", 3: "decrement", 5: "decrement"},
+        13: {1: "increment", 2: "decrement", 7: "decrement", 11: "increment"},
+    }
+    for number in range(16):
+        port.receive_frame(source.frame(plan.get(number, {})))
+
+    assert len(port.events) == sum(len(actions) for actions in plan.values())
+    assert port.realign_count == before
+    assert [port.pointer_value(slot) for slot in range(4)] == [0, 1, 782, 750]
+    for slot in range(12):
+        assert follows(port.received[slot], source.paths[slot].sent), slot
+
+
 def test_member_alarm_follows_master_lop():
     port = model.IngressPort(concat=0b0100)
     for word in [CI_WORD] * 3:
@@ -374,11 +435,12 @@ def test_loss_of_signal_and_clear_put_every_path_in_lop():
 
 
 # egress pointer generator
-def started_lane(write_pointer, offset, fill_low=96, fill_high=160):
+def started_lane(write_pointer, offset, fill_low=96, fill_high=160, j1_stored=True):
     port = model.IngressPort()
     port.interpreters[0].state = "NORM"
     port.write_pointer[0] = write_pointer
     port.offset[0] = offset
+    port.j1_stored[0] = j1_stored
     lane = model.EgressLane([port], fill_low, fill_high)
     lane.write_map(0, (0, 0))
     lane.commit()
@@ -403,6 +465,25 @@ def test_recentre_wraps():
     lane = started_lane(50, 100)
     assert pointer_row(lane) == (0x90, 0x1C)
     assert lane.slots[0].read_pointer == 178
+
+
+def test_recentre_held_until_j1_is_stored():
+    # O = 100: the byte sent as J1 would be at W - 100, which the store has not written since the realign
+    lane = started_lane(50, 100, j1_stored=False)
+    assert pointer_row(lane) == (0xFF, 0xFF)
+    assert pointer_row(lane) == (0xFF, 0xFF)
+    assert lane.slots[0].recentre_pending
+    assert lane.events == []
+    lane.ports[0].j1_stored[0] = True
+    assert pointer_row(lane) == (0x90, 0x1C)
+    assert lane.slots[0].read_pointer == 178
+
+
+@pytest.mark.parametrize("offset, word", [(0, (0x90, 0x80)), (129, (0x93, 0x0E))])
+def test_recentre_not_held_outside_offsets_1_to_128(offset, word):
+    # P = 783 - (O - 128) modulo 783, 128 and 782
+    lane = started_lane(50, offset, j1_stored=False)
+    assert pointer_row(lane) == word
 
 
 def test_generated_increments_keep_spacing():
@@ -547,6 +628,48 @@ def test_group_through_the_chip():
     assert receiver.path_valid(2)
     for slot, path in ((2, 1), (6, 5), (10, 9)):
         assert follows(receiver.received[slot], source.paths[path].sent), slot
+
+
+@pytest.mark.parametrize("pointer, centred, held", [(750, 71, 1), (600, 704, 0), (10, 114, 0)])
+def test_recentre_after_ndf_sends_the_source_j1(pointer, centred, held):
+    # the lane decides 24 SPE bytes after position 0, with O = 783 - P + 24: 57 (J1 not yet stored),
+    # 207, and 14 (J1 at position 10 already stored), so P out = 783 - (O - 128) modulo 783
+    source = model.LineSource([100] * 12, seed=17)
+    port = model.IngressPort()
+    lane = model.EgressLane([port])
+    lane.write_map(0, (0, 0))
+    lane.commit()
+    frames = [source.frame() for _ in range(5)]
+    start = len(source.paths[0].sent)
+    frames.append(source.frame({0: ("ndf", pointer)}))
+    frames += [source.frame() for _ in range(3)]
+    output = model.run_line(port, lane, frames, lag=318)
+
+    words = [(frame[model.byte_index(3, 0, 0)], frame[model.byte_index(3, 1, 0)]) for frame in output]
+    assert model.pointer_fields(*words[4])[0] == model.NDF_NORMAL
+    first = next(number for number in range(5, len(words)) if words[number][0] >> 4 == model.NDF_ENABLED)
+    assert model.pointer_fields(*words[first]) == (model.NDF_ENABLED, centred)
+
+    # J1 and the bytes after it, against the source from its first J1 after the NDF
+    j1 = next(index for index in range(start, len(source.paths[0].sent)) if source.paths[0].sent[index][1] == 0)
+    carried = [value for value, _ in source.paths[0].sent[j1:j1 + 32]]
+    sent = []
+    for position in range(centred, centred + 32):
+        step, row, column = model.position_place(position)
+        sent.append(output[first + step][model.byte_index(row, column, 0)])
+    assert sent == carried
+
+    # path AIS while held, with no store event, then the new pointer
+    assert first == 5 + held
+    for number in range(5, first):
+        assert words[number] == (0xFF, 0xFF)
+        window = [output[number][model.byte_index(3, 2, 0)]]
+        for position in range(model.SPE_BYTES):
+            step, row, column = model.position_place(position)
+            window.append(output[number + step][model.byte_index(row, column, 0)])
+        assert window == [0xFF] * (model.SPE_BYTES + 1)
+    assert words[first + 1] == model.pointer_bytes(centred)
+    assert (0, "store") not in lane.events
 
 
 # case file
