@@ -93,10 +93,23 @@ module store_writer #(
     end
   end
 
+  // offsets that the active pointer gives at spe position 0, before and after that position
+  // whatever the frame's justification, O after position 0 is 784 - P modulo 783, so a reframe that left O
+  // behind the pointer is caught at the next position 0 and O is set again
+  logic [9:0] active;
+  logic [9:0] payload_due;
+  logic [9:0] after_due;
+
+  assign active = pointer_value[s1_slot];
+  assign payload_due = active == 10'd0 ? 10'd0 : 10'd783 - active;
+  assign after_due = active == 10'd0 ? 10'd1 : active == 10'd1 ? 10'd0 : 10'd784 - active;
+
   logic       s2_valid;
   logic       s2_write;
   logic       s2_payload;
   logic       s2_check;
+  logic [9:0] s2_base_due;
+  logic [9:0] s2_offset_due;
   logic [3:0] s2_slot;
   logic [3:0] s2_source;
   logic       s2_member;
@@ -110,6 +123,8 @@ module store_writer #(
       s2_write <= 1'b0;
       s2_payload <= 1'b0;
       s2_check <= 1'b0;
+      s2_base_due <= '0;
+      s2_offset_due <= '0;
       s2_slot <= '0;
       s2_source <= '0;
       s2_member <= 1'b0;
@@ -121,6 +136,8 @@ module store_writer #(
       s2_write <= s1_valid & s1_write;
       s2_payload <= s1_payload;
       s2_check <= s1_valid & s1_first & ~s1_member & path_valid[s1_slot];
+      s2_base_due <= s1_payload ? payload_due : after_due;
+      s2_offset_due <= after_due;
       s2_slot <= s1_slot;
       s2_source <= s1_source;
       s2_member <= s1_member;
@@ -143,17 +160,9 @@ module store_writer #(
   assign next_offset = base_offset == 10'd782 ? 10'd0 : base_offset + 1'b1;
 
   // offset check at spe position 0 of a valid path
-  // whatever the frame's justification, O after that position is 784 - P modulo 783, so a reframe that left O
-  // behind the pointer is caught here and O is set again
-  logic [9:0] active;
-  logic [9:0] counted_offset;
-  logic [9:0] pointer_offset;
-  logic       offset_wrong;
+  logic offset_wrong;
 
-  assign active = pointer_value[s2_slot];
-  assign counted_offset = s2_payload ? next_offset : base_offset;
-  assign pointer_offset = active == 10'd0 ? 10'd1 : active == 10'd1 ? 10'd0 : 10'd784 - active;
-  assign offset_wrong = s2_check && counted_offset != pointer_offset;
+  assign offset_wrong = s2_check && base_offset != s2_base_due;
 
   logic [11:0] s2_path;
 
@@ -189,7 +198,7 @@ module store_writer #(
         if (s2_path[t] && s2_member) begin
           offset <= base_offset;
         end else if (s2_path[t] && offset_wrong) begin
-          offset <= pointer_offset;
+          offset <= s2_offset_due;
         end else if (s2_path[t] && s2_payload) begin
           offset <= next_offset;
         end else if (load_path[t]) begin
@@ -220,7 +229,7 @@ module store_writer #(
 
     assign lost = load_path[t] | realign_path[t] | (member[t] & realign_path[t % 4])
                 | (s2_path[t] & ~s2_write & (s2_payload | s2_member));
-    assign stored = s2_path[t] & s2_write & ~s2_member & (base_offset == 10'd0);
+    assign stored = s2_path[t] & s2_write & ~s2_member & (spe_offset[t] == 10'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
