@@ -8,8 +8,14 @@ variant=${FLOW_VARIANT:-base}
 results=build/flow/results/ihp-sg13g2/kingfisher/$variant
 mkdir -p build/signoff-logs
 
-# layout
-for stage in synth place cts route eco final gds handoff-tables handoff-views; do
+# layout, skipped with SIGNOFF_BUILT=1 to judge a build already made from the same flow inputs, for
+# example once the hand-off views that it rebuilt have been committed
+stages=(synth place cts route eco final gds handoff-tables handoff-views)
+if [ "${SIGNOFF_BUILT:-0}" = 1 ]; then
+  stages=()
+  echo "== build: skipped (SIGNOFF_BUILT=1), judging build/ as it is"
+fi
+for stage in "${stages[@]}"; do
   echo "== build: make $stage"
   if ! make --no-print-directory "$stage" FLOW_VARIANT="$variant" > "build/signoff-logs/$stage.log" 2>&1; then
     tail -20 "build/signoff-logs/$stage.log"
