@@ -61,27 +61,13 @@ module bank_arbiter #(
   assign write_lane = pending_write[0] ? pending_lane[0] : pending_lane[1];
   assign write_data = pending_write[0] ? pending_data[0] : pending_data[1];
 
-  // read request queues, four entries per egress lane
-  // A lane may send a request every cycle. It sees rd_full one cycle late with one request in flight, so
-  // rd_full rises with one entry still free for that request and is taken from the count register alone.
-  logic [1:0][3:0][7:0] queue_word;
-  logic [1:0][3:0][3:0] queue_slot;
-  logic [1:0][1:0]      queue_head;
-  logic [1:0][1:0]      queue_tail;
-  logic [1:0][2:0]      queue_count;
-  logic [1:0]           request_valid;
-  logic [1:0][7:0]      request_word;
-  logic [1:0][3:0]      request_slot;
-  logic [1:0]           eligible;
-  logic [1:0]           served;
-  logic                 turn;
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_queue
-    assign request_valid[lane] = queue_count[lane] != 3'd0;
-    assign request_word[lane] = queue_word[lane][queue_head[lane]];
-    assign request_slot[lane] = queue_slot[lane][queue_head[lane]];
-    assign rd_full[lane] = queue_count[lane] >= 3'd3;
-  end
+  // read request buffers, one per egress lane
+  logic [1:0]      request_valid;
+  logic [1:0][7:0] request_word;
+  logic [1:0][3:0] request_slot;
+  logic [1:0]      eligible;
+  logic [1:0]      served;
+  logic            turn;
 
   // a read of the word that port a writes in the same cycle waits one cycle, because the
   // macro has no collision handling
@@ -95,23 +81,19 @@ module bank_arbiter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_word <= '0;
-      queue_slot <= '0;
-      queue_head <= '0;
-      queue_tail <= '0;
-      queue_count <= '0;
+      request_valid <= '0;
+      request_word <= '0;
+      request_slot <= '0;
       turn <= 1'b0;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         if (rd_valid[lane]) begin
-          queue_word[lane][queue_tail[lane]] <= rd_word[lane];
-          queue_slot[lane][queue_tail[lane]] <= rd_slot[lane];
-          queue_tail[lane] <= queue_tail[lane] + 2'd1;
+          request_valid[lane] <= 1'b1;
+          request_word[lane] <= rd_word[lane];
+          request_slot[lane] <= rd_slot[lane];
+        end else if (served[lane]) begin
+          request_valid[lane] <= 1'b0;
         end
-        if (served[lane]) begin
-          queue_head[lane] <= queue_head[lane] + 2'd1;
-        end
-        queue_count[lane] <= queue_count[lane] + 3'(rd_valid[lane]) - 3'(served[lane]);
       end
       if (served[0]) begin
         turn <= 1'b1;
@@ -120,6 +102,8 @@ module bank_arbiter #(
       end
     end
   end
+
+  assign rd_full = request_valid;
 
   // port b read, answered with an error while the bist owns the bank
   logic       read_lane;
@@ -172,10 +156,10 @@ module bank_arbiter #(
   always @(posedge clk) begin
     assert (rst_n !== 1'b1 || east_waits !== 1'b1 || wr_valid[1] !== 1'b1)
       else $error("bank %0d: east write arrived while its buffer was full", BANK);
-    assert (rst_n !== 1'b1 || queue_count[0] !== 3'd4 || rd_valid[0] !== 1'b1)
-      else $error("bank %0d: lane 0 read request while its queue is full", BANK);
-    assert (rst_n !== 1'b1 || queue_count[1] !== 3'd4 || rd_valid[1] !== 1'b1)
-      else $error("bank %0d: lane 1 read request while its queue is full", BANK);
+    assert (rst_n !== 1'b1 || request_valid[0] !== 1'b1 || rd_valid[0] !== 1'b1)
+      else $error("bank %0d: lane 0 read request while rd_full", BANK);
+    assert (rst_n !== 1'b1 || request_valid[1] !== 1'b1 || rd_valid[1] !== 1'b1)
+      else $error("bank %0d: lane 1 read request while rd_full", BANK);
   end
 
 endmodule

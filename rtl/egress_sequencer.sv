@@ -127,9 +127,9 @@ module egress_sequencer (
   assign consume = needs & ~waiting;
   assign consume_last = consume & (read_address[1:0] == 2'd3);
 
-  // rd_full leaves room in the bank's queue for the request that this lane sent last cycle
+  // a bank whose request register is taken, or that got this lane's request last cycle, is busy
   assign want_request = reading & ~slot_pending & (slot_fetch | consume_last);
-  assign bank_busy = rd_full[bank];
+  assign bank_busy = rd_full[bank] | rd_valid[bank];
   assign blocked = want_request & bank_busy;
 
   assign flow = ~(s2_valid & fifo_full);
