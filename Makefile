@@ -169,7 +169,7 @@ unit-benches:
 	grep -q '^BENCH PASS' build/unit-pointer_interpreter.run
 
 # chip cases at the pins: a recentre soon after a realign, and a west reframe with unchanged pointers
-# (tb/kingfisher_cases_tb.sv). Pads and the clock multiplexer take their Liberty functions, the clock gate
+# (tb/kingfisher_cases_tb.sv, which also holds the capacity run of make egress-capacity). Pads and the clock multiplexer take their Liberty functions, the clock gate
 # and the macro their own models, as in the sign-off's bench. CHIP_CASES_RTL selects another RTL tree.
 CHIP_CASES_RTL ?= rtl
 CHIP_CASES_OUT ?= build/chip-cases
@@ -195,6 +195,14 @@ chip-cases:
 	done
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/recentre.run
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/reframe.run
+
+# egress capacity: the case bench's capacity run at 0.99 of a byte per core cycle, and, while the egress
+# falls short, at the figure that signoff/pending gives and 0.01 above it (scripts/egress_capacity.py)
+.PHONY: egress-capacity
+
+egress-capacity:
+	python3 scripts/egress_capacity.py --bench $(CHIP_CASES_OUT)/obj/bench --out $(CHIP_CASES_OUT)/capacity \
+		--pending signoff/pending
 
 # four-state reset check: no chip output unknown after reset
 .PHONY: reset-xcheck

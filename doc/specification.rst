@@ -912,14 +912,15 @@ A port carries 9,720 bytes per 125 us frame, 77.76 million bytes a second, which
 per core cycle at 140 MHz. The capacity, at least 0.99 bytes per core cycle per port, is the lower
 of two figures. The bench measures the ingress ports with their line clocks at the core clock's
 period (1.0). The case bench measures the egress lanes with the line and egress clocks at a given
-fraction of the core clock's rate and every egress slot carrying its own path.
+fraction of the core clock's rate, under two maps in which each egress slot carries a path of its
+own: a shuffled one, and a crowded one in which runs of four slots carry the four paths of one bank.
 
 The egress lanes fall short of the bound. A lane can ask a bank for a word only once in three
 cycles, because a bank counts as busy while the lane's request is on its way and while it waits in
 the bank's request buffer. The slots of a lane take their next word in the same SPE column, since
-recentring keeps their read addresses together, so slots that share a bank stall the walk. Above
-about 0.8 of a byte per core cycle, depending on the map, the stalls empty the egress FIFO and the
-lane restarts. A four-entry request queue per lane in each bank removes the stalls, but it adds
+recentring keeps their read addresses together, so slots that share a bank stall the walk. The
+lanes carry 0.79 of a byte per core cycle under both maps. At 0.80 the stalls of the crowded map
+empty the egress FIFO and the lane restarts. A four-entry request queue per lane in each bank removes the stalls, but it adds
 about 54,000 um2 of cells, which takes the placed utilization from 53.9% to 56.5%, outside the
 floorplan's 53 +- 1.
 
@@ -953,7 +954,8 @@ figures below.
      - BIST run, core cycles from start to done
      - at most 3,000
 
-Two further benches run in CI. A unit bench of the pointer interpreter (``make unit-benches``)
+Two further benches run in CI. The case bench's capacity run is described under `Line rate`_, and
+``make egress-capacity`` runs it at 0.99 and at the listed figure. A unit bench of the pointer interpreter (``make unit-benches``)
 drives pointer words at its pins and checks the counts across changes of state and the new pointers
 that come as too-soon adjustment patterns. A chip bench of its own (``make chip-cases``) checks, at
 the pins, that the first J1 after an egress NDF that follows a realign is the J1 that the source

@@ -36,6 +36,7 @@ step lock signoff lock
 step python-tests python3 -m pytest -q tests
 step unit-benches make unit-benches
 step chip-cases make chip-cases
+step egress-capacity make egress-capacity
 step equiv make equiv
 step function signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants --out build/ci/function
 step place make place

@@ -60,6 +60,8 @@ module kingfisher_cases_tb;
   localparam logic [15:0] REG_MAP_COMMIT = 16'h0002;
   localparam logic [15:0] REG_MAP = 16'h0010;
   localparam logic [15:0] REG_LOP_STATUS = 16'h0030;
+  localparam logic [15:0] REG_EVENT_LATCH = 16'h003A;
+  localparam logic [15:0] REG_STORE_LATCH = 16'h003B;
   localparam logic [15:0] REG_INGRESS_POINTER = 16'h0050;
   localparam logic [15:0] REG_COUNTER = 16'h0100;
 
@@ -80,10 +82,13 @@ module kingfisher_cases_tb;
     $display("[%0.2f us] %s", $realtime / 1000.0, message);
   endfunction
 
-  // clocks at the periods of design.json
+  // clocks at the periods of design.json, the core clock slower in the capacity run
+  real core_half = 3.5715;
+  real load = 0.99;
+
   initial begin
     core_clk = 1'b0;
-    forever #3.5715 core_clk = ~core_clk;
+    forever #(core_half) core_clk = ~core_clk;
   end
 
   initial begin
@@ -196,9 +201,13 @@ module kingfisher_cases_tb;
         offset[path] = spe_mod(-pointer[path]);
         spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
         ndf_spe[path] = fresh_spe;
-        await_spe[path] = fresh_spe;
-        await_ndf[path] = 1'b0;
-        await_ais[path] = 0;
+        for (int slot = 0; slot < 24; slot++) begin
+          if (source[slot] == path) begin
+            await_spe[slot] = fresh_spe;
+            await_ndf[slot] = 1'b0;
+            await_ais[slot] = 0;
+          end
+        end
         fresh_spe += 100;
       end
       default: ;
@@ -288,11 +297,12 @@ module kingfisher_cases_tb;
     end
   end
 
-  // egress slot state, slot s = lane x 12 + slot, fed by path s
+  // egress slot state, slot s = lane x 12 + slot, fed by path source[s]
   localparam int KIND_UNKNOWN = 0;
   localparam int KIND_AIS = 1;
   localparam int KIND_VALID = 2;
 
+  int         source [24];
   int         eg_index [2];
   int         eg_frames [2];
   bit         resync [2];
@@ -336,7 +346,7 @@ module kingfisher_cases_tb;
 
   function automatic void judge(int slot, bit check, int number, int spe_offset, logic [7:0] data);
     logic [7:0] expected;
-    expected = spe_byte_value(slot, number, spe_offset);
+    expected = spe_byte_value(source[slot], number, spe_offset);
     if (data == expected) begin
       good_run[slot]++;
       if (check) begin
@@ -352,7 +362,7 @@ module kingfisher_cases_tb;
     if (bad_printed[slot] < 3) begin
       bad_printed[slot]++;
       fail($sformatf("egress slot %0d pointer %0d: SPE byte %0h, expected %0h (path %0d, SPE %0d, offset %0d)", slot,
-                     eg_pointer[slot], data, expected, slot, number, spe_offset));
+                     eg_pointer[slot], data, expected, source[slot], number, spe_offset));
     end
   endfunction
 
@@ -454,10 +464,10 @@ module kingfisher_cases_tb;
 
     // J1: the SPE number follows on from the last J1, or after NDF it is the ingress SPE whose J1 was sent last
     if (spe_offset == 0) begin
-      number = continued[slot] ? current_spe[slot] + 1 : last_j1[slot];
+      number = continued[slot] ? current_spe[slot] + 1 : last_j1[source[slot]];
       if (await_spe[slot] >= 0 && await_ndf[slot]) begin
         logic [7:0] expected;
-        expected = spe_byte_value(slot, await_spe[slot], 0);
+        expected = spe_byte_value(source[slot], await_spe[slot], 0);
         if (data != expected || number != await_spe[slot]) begin
           fail($sformatf("egress slot %0d: first J1 after its NDF (pointer %0d, %0d path AIS frames) is %0h, expected %0h, the J1 of SPE %0d that the ingress NDF started (the bench dates this J1 to SPE %0d)",
                          slot, eg_pointer[slot], await_ais[slot], data, expected, await_spe[slot], number));
@@ -522,10 +532,56 @@ module kingfisher_cases_tb;
     end
   endfunction
 
+  // lane rate: bytes of whole frames whose every SPE byte was judged right, per core cycle
+  bit         measure_request [2];
+  bit         measuring [2];
+  int         measure_length;
+  int         measured_frames [2];
+  int         right_frames [2];
+  int         mark_ok [2];
+  int         mark_bad [2];
+  longint     carried [2];
+  longint     measure_cycles [2];
+
+  always @(posedge core_clk) begin
+    for (int lane = 0; lane < 2; lane++) begin
+      if (measuring[lane]) begin
+        measure_cycles[lane]++;
+      end
+    end
+  end
+
+  function automatic void measure_frame(int lane);
+    int good;
+    int bad;
+    good = 0;
+    bad = 0;
+    for (int t = 0; t < 12; t++) begin
+      good += bytes_ok[lane * 12 + t];
+      bad += bytes_bad[lane * 12 + t];
+    end
+    if (measuring[lane]) begin
+      if (eg_index[lane] == FRAME_BYTES && good - mark_ok[lane] == 12 * SPE_BYTES && bad == mark_bad[lane]) begin
+        carried[lane] += FRAME_BYTES;
+        right_frames[lane]++;
+      end
+      measured_frames[lane]++;
+      if (measured_frames[lane] == measure_length) begin
+        measuring[lane] = 1'b0;
+      end
+    end else if (measure_request[lane]) begin
+      measure_request[lane] = 1'b0;
+      measuring[lane] = 1'b1;
+    end
+    mark_ok[lane] = good;
+    mark_bad[lane] = bad;
+  endfunction
+
   // a moved sys_fp leaves the bytes up to the next frame start undefined
   function automatic void lane_sample(int lane, logic [7:0] data, logic frame);
     int index;
     if (frame) begin
+      measure_frame(lane);
       if (eg_index[lane] >= 0 && eg_index[lane] != FRAME_BYTES) begin
         if (!resync[lane]) begin
           fail($sformatf("egress lane %0d frame of %0d bytes", lane, eg_index[lane]));
@@ -620,7 +676,7 @@ module kingfisher_cases_tb;
     for (int slot = 0; slot < 24; slot++) begin
       if (slots[slot] && (kind[slot] != KIND_VALID || good_run[slot] < 200)) begin
         fail($sformatf("%s: egress slot %0d does not carry path %0d after %0d frames (window kind %0d)", what, slot,
-                       slot, frames, kind[slot]));
+                       source[slot], frames, kind[slot]));
       end
     end
   endtask
@@ -641,7 +697,18 @@ module kingfisher_cases_tb;
     end
   endfunction
 
-  // reset, both lines with the given pointers, slot s of each lane mapped to path s of its side
+  // map entries, then the commit, from which the bench judges each slot against its new path
+  task automatic program_map(input int paths [24]);
+    for (int slot = 0; slot < 24; slot++) begin
+      write_reg(REG_MAP + 16'(slot), {26'd0, 1'b1, 1'(paths[slot] / 12), 4'(paths[slot] % 12)});
+    end
+    source = paths;
+    lane_break(0);
+    lane_break(1);
+    write_reg(REG_MAP_COMMIT, 32'h1);
+  endtask
+
+  // reset, both lines with the given pointers, egress slots mapped by source
   task automatic bring_up(input int first_pulse);
     logic [31:0] value;
     rst_n = 1'b0;
@@ -655,10 +722,7 @@ module kingfisher_cases_tb;
     fp_target = first_pulse;
     line_on[0] = 1'b1;
     line_on[1] = 1'b1;
-    for (int slot = 0; slot < 24; slot++) begin
-      write_reg(REG_MAP + 16'(slot), {26'd0, 1'b1, 1'(slot / 12), 4'(slot % 12)});
-    end
-    write_reg(REG_MAP_COMMIT, 32'h1);
+    program_map(source);
     wait_lane_frames(0, 4);
     settle("bring-up", 24'hFFFFFF, 8);
     read_reg(REG_LOP_STATUS, value);
@@ -863,9 +927,132 @@ module kingfisher_cases_tb;
     end
   endtask
 
+  // egress capacity: both lanes measured over whole frames with every slot judged at its pointer
+  task automatic measure_lanes(input string what, input int frames);
+    logic [31:0] value;
+    int ndf_mark [24];
+    int ais_mark [24];
+    real rate [2];
+    real limit;
+    set_armed(24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b0);
+    write_reg(REG_EVENT_LATCH, 32'h1F);
+    write_reg(REG_STORE_LATCH, 32'hFFFFFF);
+    for (int slot = 0; slot < 24; slot++) begin
+      ndf_mark[slot] = ndf_seen[slot];
+      ais_mark[slot] = ais_seen[slot];
+    end
+    measure_length = frames;
+    for (int lane = 0; lane < 2; lane++) begin
+      measured_frames[lane] = 0;
+      right_frames[lane] = 0;
+      carried[lane] = 0;
+      measure_cycles[lane] = 0;
+      measure_request[lane] = 1'b1;
+    end
+
+    // a lane that stops sending frame pulses ends the wait after a bounded time
+    limit = $realtime + real'(frames + 3) * 125000.0;
+    while ((measure_request[0] || measure_request[1] || measuring[0] || measuring[1]) && $realtime < limit) begin
+      #(1000.0);
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (measured_frames[lane] != frames) begin
+        fail($sformatf("%s: egress lane %0d sent %0d whole frames of the %0d to measure", what, lane,
+                       measured_frames[lane], frames));
+      end
+      measure_request[lane] = 1'b0;
+      measuring[lane] = 1'b0;
+    end
+
+    read_reg(REG_EVENT_LATCH, value);
+    note($sformatf("%s: EVENT_LATCH %h after the measured frames", what, value[4:0]));
+    if (value[3:2] != 2'b00) begin
+      fail($sformatf("%s: EVENT_LATCH %h, egress lane restart in the measured frames", what, value[4:0]));
+    end
+    read_reg(REG_STORE_LATCH, value);
+    note($sformatf("%s: STORE_LATCH %h after the measured frames", what, value[23:0]));
+    if (value[23:0] != 24'h0) begin
+      fail($sformatf("%s: STORE_LATCH %h, egress slots recentred in the measured frames", what, value[23:0]));
+    end
+    for (int slot = 0; slot < 24; slot++) begin
+      if (ndf_seen[slot] != ndf_mark[slot] || ais_seen[slot] != ais_mark[slot]) begin
+        fail($sformatf("%s: egress slot %0d sent %0d NDF and %0d path AIS frames after settling", what, slot,
+                       ndf_seen[slot] - ndf_mark[slot], ais_seen[slot] - ais_mark[slot]));
+      end
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      rate[lane] = measure_cycles[lane] > 0 ? real'(carried[lane]) / real'(measure_cycles[lane]) : 0.0;
+      note($sformatf("%s: egress lane %0d carried %0d of %0d frames right, %0d bytes in %0d core cycles, %0.5f bytes per cycle",
+                     what, lane, right_frames[lane], measured_frames[lane], carried[lane], measure_cycles[lane], rate[lane]));
+      if (right_frames[lane] != frames) begin
+        fail($sformatf("%s: egress lane %0d carried %0d of %0d measured frames right", what, lane, right_frames[lane],
+                       frames));
+      end
+    end
+    // the bound of 0.99 is judged by scripts/egress_capacity.py over the loads that it runs
+    $display("FIGURE egress_bytes_per_cycle %0.5f", rate[0] < rate[1] ? rate[0] : rate[1]);
+    if (rate[0] < load - 0.001 || rate[1] < load - 0.001) begin
+      fail($sformatf("%s: egress lanes carried %0.5f and %0.5f bytes per core cycle at a load of %0.5f", what, rate[0],
+                     rate[1], load));
+    end
+  endtask
+
+  // line and egress bytes at the given load per core cycle, a shuffled map and then a crowded one
+  task automatic run_capacity();
+    int shuffled [24] = '{21, 2, 17, 7, 5, 10, 11, 18, 0, 12, 23, 15, 9, 4, 6, 13, 20, 3, 8, 14, 22, 16, 1, 19};
+    int crowded [24];
+    int frames;
+    string text;
+    frames = 6;
+    if ($value$plusargs("frames=%d", frames)) begin
+    end
+
+    // runs of four slots on the four paths of one bank (bank = path mod 6)
+    for (int slot = 0; slot < 24; slot++) begin
+      crowded[slot] = slot / 4 + 6 * (slot % 4);
+    end
+    note($sformatf("capacity: core period %0.4f ns, line period 12.8598 ns, eg_clk period 12.86 ns, %0d frames a map",
+                   2.0 * core_half, frames));
+    for (int path = 0; path < 24; path++) begin
+      pointer[path] = (path * 131 + 50) % SPE_BYTES;
+    end
+
+    source = shuffled;
+    text = "";
+    for (int slot = 0; slot < 24; slot++) begin
+      text = {text, $sformatf(" %0d", source[slot])};
+    end
+    note($sformatf("shuffled map, paths of slots 0 to 23:%s", text));
+    bring_up(344);
+    measure_lanes("shuffled map", frames);
+
+    set_armed(24'hFFFFFF, 1'b0);
+    set_allow(24'hFFFFFF, 1'b1);
+    text = "";
+    for (int slot = 0; slot < 24; slot++) begin
+      text = {text, $sformatf(" %0d", crowded[slot])};
+    end
+    note($sformatf("crowded map, paths of slots 0 to 23:%s", text));
+    program_map(crowded);
+    wait_lane_frames(0, 3);
+    settle("crowded map", 24'hFFFFFF, 6);
+    measure_lanes("crowded map", frames);
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
+    end
+
+    // the core period is the load times the line period, its half rounded up to the 1 ps step, so the lines
+    // bring a little more than the load (0.99006 for 0.99)
+    if (test_name == "capacity") begin
+      if ($value$plusargs("load=%f", load)) begin
+      end
+      core_half = $ceil(load * 12859.8 / 2.0) / 1000.0;
+      load = 2.0 * core_half / 12.8598;
     end
     rst_n = 1'b1;
     spi_sclk = 1'b0;
@@ -886,6 +1073,7 @@ module kingfisher_cases_tb;
       resync[port] = 1'b1;
     end
     for (int path = 0; path < 24; path++) begin
+      source[path] = path;
       pointer[path] = 0;
       spe[path] = 0;
       offset[path] = 0;
@@ -929,7 +1117,8 @@ module kingfisher_cases_tb;
     case (test_name)
       "recentre": run_recentre();
       "reframe": run_reframe();
-      default: fail($sformatf("unknown test '%s', use +test=recentre or +test=reframe", test_name));
+      "capacity": run_capacity();
+      default: fail($sformatf("unknown test '%s', use +test=recentre, +test=reframe or +test=capacity", test_name));
     endcase
     begin
       longint total;
