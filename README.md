@@ -18,6 +18,14 @@ runs/signoff.csv to bb0a849. The figures below come from that run (record *Relea
 route`` without error (23:56 to 00:41, after the release 1.2 runs); its ECO and later stages were not
 run again.
 
+Since release 1.2 the RTL mends four faults of pointer processing (commits f7f01b9, 25fdbe0 and
+f9854f6; record *Pointer processing mends: run m1*): counts now restart on a change of state except
+the NDF count, three equal too-soon adjustment patterns are accepted as a new pointer, the store
+writer holds O to the pointer at every position 0 and realigns a path whose O has drifted (a reframe
+with unchanged pointers), and a recentre whose J1 byte was written before the realign sends path AIS
+for a frame first. Their tests run in CI (`make unit-benches`, `make chip-cases`). The layout of
+that RTL, run m1, was under way when this was written; the figures below are still release 1.2's.
+
 Release 1.2 adds to release 1.1 (record *Clock gating: runs g1 to g3*, and the specification's
 section *Clock gating*):
 - 164 ``clock_gate`` wrappers clock 4,890 registers of the RTL (4,886 on the final layout), about the
@@ -37,8 +45,9 @@ section *Clock gating*):
   signoff/kingfisher.toml.
 
 The chip bench is locked at release 1.1's (tb/), with its runs and figures, and open items stand in
-tb/pending, the project's one pending list, which is empty. The RTL freeze, reopened for release 1.2
-with power as its reason, is closed again from commit 2f9b8d1.
+signoff/pending, the project's one pending list, which holds the egress capacity miss. The RTL freeze,
+closed at release 1.2, was reopened after it for four pointer-processing faults (see *Since release
+1.2* below).
 
 Release notes, before and after by sign-off (power at the workload, typical corner; power by group from
 the sign-off's power/instances.tsv summed by `make power-groups`):
@@ -67,7 +76,7 @@ Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 
 | target (specification) | bound | measured | status |
 |---|---|---|---|
-| port capacity, bytes per core cycle per port | at least 0.99 | 1.0 | met (bench) |
+| port capacity, bytes per core cycle per port, the lower of ingress and egress | at least 0.99 | ingress 1.0 (bench), egress 0.79 (case bench, `make egress-capacity`) | **missed at the egress**, listed in signoff/pending |
 | line rate carried, bytes per core cycle per port | at least 0.555 | 0.55543 | met (bench) |
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
@@ -100,8 +109,24 @@ Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 
 ## Open
 
-None of these is a sign-off miss. Details are in runs/history.rst (*Open items in detail*), doc/test.rst
-(*Known gaps in verification*) and the records named.
+Details are in runs/history.rst (*Open items in detail*), doc/test.rst (*Known gaps in verification*),
+the specification's *Line rate* and the records named.
+
+- Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.79 of
+  a byte per core cycle on the case bench's two maps and restart at 0.80, against at least 0.99; the
+  ingress ports carry 1.0. A lane asks a bank for a word at most once in three cycles, and its slots
+  ask in the same SPE column. A four-entry read queue per lane in each bank carried 0.99 on both maps
+  (commit 3df2d1a), but its placement needed 1,137,195 um2 of cells, about 56.5% of the free core
+  area against the floorplan's 53 +- 1, so it was taken out again. At the rated clocks the load is
+  0.555 and the lanes keep up.
+- The pointer mends' tests cover one case each: the case bench's reframe is cut at one place with one
+  sys_fp phase and no STS-3c group, the recentre case runs on the west side only, and the interpreter
+  unit bench has no too-soon decrement pattern. Two readings of G.783 are unchanged and untested: an
+  NDF enabled word with P above 782 counts as invalid and ends a run of NDF, and the SS bits are never
+  checked.
+- The reference model counts a realign from the offset check on the master only, where the RTL also
+  raises it for the members, and it decides at H1, where the RTL decides a few cycles after the slot's
+  last byte of row 2.
 
 - Clock gate enables that the locked chip bench does not test (record *Probe: mutants of the clock gate
   enables*, ``make enable-mutants``): of 46 one-term mutants, 29 are caught and 8 survivors are proved
@@ -145,11 +170,14 @@ which is the project's sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, pytest suites, unit benches, the clock gating proof, bench, coverage and mutants, flow to placement, floorplan and scan checks, early sign-off (about 20 minutes) |
+| `make ci` | the test command: lock, pytest suites, unit benches, the case bench and the egress capacity, the clock gating proof, bench, coverage and mutants, flow to placement, floorplan and scan checks, early sign-off (about 20 minutes) |
 | `make signoff` | the whole chip from a clean checkout to GDS, `signoff run`, and the own checks (about four hours; `SIGNOFF_RECORD=1` records runs/signoff.csv) |
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, results under build/flow |
 | `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `power-groups`, `correlate`, `macro-pins`, `check-views` | the own checks |
-| `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL, the gates taken as enables |
+| `make unit-benches` | cycle-exact unit benches of the event counters, the host registers and the pointer interpreter's counts |
+| `make chip-cases` | the case bench at the chip's pins: the first J1 after a recentre that follows a realign, and a west reframe with unchanged pointers |
+| `make egress-capacity` | the case bench's capacity run at 0.99 and at the figure listed in signoff/pending, which must pass, and 0.01 above it, which must fail |
+| `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL with the later functional mends applied (tests/cases/equiv_release_mends.patch), the gates taken as enables |
 | `make gate-activity` | the fraction of core cycles in which each clock gate is open, in the chip bench's workload run |
 | `make enable-mutants` | probe: 46 one-term mutants of the clock gate enables, each against every run of the chip bench; caught or survived |
 | `make hold-slacks`, `scripts/hold_residue.py` | hold slack of every endpoint at a stage, and the loss between the tree stage and the routed layout |
