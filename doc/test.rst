@@ -404,7 +404,15 @@ These are open, and each needs a better test.
   seed 3 28 of 30.
 - In the cycle of a CONCAT change the design forces path_valid low for the group's master as well, so
   a master byte at the store writer in that cycle would not be written. This was read from the RTL and
-  has not been shown in simulation.
+  has not been shown in simulation. The byte clears the path's offset-0 flag, so no egress slot takes
+  its place as J1.
+- The case bench runs one reframe, cut in row 5 with one sys_fp phase and no STS-3c group, and the
+  recentre case on the west side only. The interpreter's unit bench has no too-soon decrement
+  pattern. An NDF enabled word with P above 782 counts as invalid and ends a run of NDF, and the SS
+  bits are not checked. Neither reading of G.783 is tested.
+- On a passing load the capacity run's figure is the egress clock's rate against the core clock, so it
+  shows that the lanes kept up and not how much they could spare. Its STORE_LATCH check has not been
+  seen to fail.
 
 - The scan shift simulation is two-state (Verilator). The four-state reset check covers the idle chip
   after reset, and not the outputs after configuration.
