@@ -105,3 +105,46 @@ Layout runs
    * - 65b6a14 (run m1)
      - see below
      - 53.82% placed, +0.174 ns at slow at the tree stage, +0.201 ns at global route
+
+Run m1
+======
+
+A clean clone of 65b6a14 ran the layout stages of ``make signoff`` (variant base, eight threads; the
+ECO's sessions at six) from 13:10, beside a CI dry run of c562772 on six other cores (12 of 12
+passed) and a functional sign-off of the RTL (lock, design, bench, coverage and mutants, all passed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - end
+     - result
+   * - synthesis
+     - 13:12
+     - 56,715 logic cells, 62,964 with buffers and ties (sign-off's size check on the netlist)
+   * - placement
+     - 13:20
+     - 69,201 cells, 1,082,847 um2, 53.82% of the free core area (check-floorplan passed)
+   * - clock tree and its repair
+     - 13:26
+     - setup +0.174 ns at slow, hold +0.090 ns at fast (estimated parasitics)
+   * - global route
+     - 13:36
+     - ``grt: core_clk setup at slow, worst slack 0.201 ns, floor -0.357 ns``
+   * - detailed route, antenna repair, fill
+     - 15:02
+     - 0 violations; setup -0.788 ns at slow (7 endpoints), hold -0.101 ns at fast (45 endpoints),
+       extracted
+   * - ECO: shift and hold sessions
+     - about 15:25
+     - ``eco shift after: setup slow 15.602 ns (0 endpoints), hold fast 0.051 ns (0 endpoints)``;
+       ``eco hold after: setup slow -0.170 ns (1 endpoints), hold fast 0.050 ns (0 endpoints)``
+   * - ECO: functional session
+     - running at 16:10
+     - ``eco func before: setup slow 0.591 ns (0 endpoints), hold fast -0.115 ns (2 endpoints)``
+
+The route stage took 1 h 36 min against 38 min in release 1.2's clean run; the CI dry run and the
+mutant runs shared the machine for the first part of it. The gate-level runs of the sign-off's
+gatesim check passed on the synthesized netlist (11 of 12 items; the twelfth needs the final
+database). The rest of the run, its sign-off and the own checks were not reached when this was
+written.

@@ -5,6 +5,17 @@ Releases and status
 This page keeps what the README once held about past runs and releases. Releases are named by their
 commit. Each run's own record in runs/ gives its figures and reports.
 
+Since release 1.2
+=================
+
+The RTL was reopened for four faults of pointer processing, mended in commits f7f01b9, 25fdbe0 and
+f9854f6 (record *Pointer processing mends: run m1*): the interpreter's counts restart on a change of
+state except the NDF count, too-soon adjustment patterns count as new pointers, the store writer
+holds O to the active pointer at position 0, and a recentre whose J1 byte predates the realign sends
+path AIS for a frame first. The egress capacity was measured for the first time and falls short of
+the bound (0.79 against 0.99, listed in signoff/pending). A read queue that met it was taken out
+again for its area (3df2d1a, reverted in 65b6a14). Run m1 lays out 65b6a14.
+
 Release 1.2
 ===========
 

@@ -9,22 +9,26 @@ scan, in a 69-pad ring on a 2,580 um die.
 
 ## Status
 
-The signed-off release is **release 1.2, commit 2f9b8d1**. A clean `SIGNOFF_RECORD=1 make signoff` of
-commit bb0a849, started on an idle machine at 20:01, gave **SIGNOFF PASS** with 30 checks passed, and
-all 12 own checks passed. `signoff run signoff/kingfisher.toml --release` on that build gave **SIGNOFF
-PASS** with 31 checks passed, the record check included. Commit 2f9b8d1 adds only that run's
+**The RTL on main is not signed off.** Since release 1.2 it mends four faults of pointer processing
+(commits f7f01b9, 25fdbe0 and f9854f6; record *Pointer processing mends: run m1*). Counts restart on a
+change of state except the NDF count, three equal too-soon adjustment patterns are accepted as a new
+pointer, the store writer holds O to the pointer at every position 0 and realigns a path whose O has
+drifted (a reframe with unchanged pointers), and a recentre whose J1 byte was written before the
+realign sends path AIS for a frame first. Their tests run in CI (`make unit-benches`, `make
+chip-cases`). Run m1, a clean clone of 65b6a14 from 13:10, lays that RTL out: placement at 53.82% of
+the free core area, +0.174 ns of setup at slow after the tree, +0.201 ns at global route, and the
+ECO's shift and hold sessions done (shift hold +0.051 ns at fast); the ECO's functional session was
+running at 16:10. Its sign-off has not been run, so the figures below are still release 1.2's, except the capacity row,
+which is measured on the current RTL.
+
+The last signed-off release is **release 1.2, commit 2f9b8d1**. A clean `SIGNOFF_RECORD=1 make
+signoff` of commit bb0a849, started on an idle machine at 20:01, gave **SIGNOFF PASS** with 30 checks
+passed, and all 12 own checks passed. `signoff run signoff/kingfisher.toml --release` on that build gave
+**SIGNOFF PASS** with 31 checks passed, the record check included. Commit 2f9b8d1 adds only that run's
 runs/signoff.csv to bb0a849. The figures below come from that run (record *Release 1.2*). Release 1.1
 (commit e880681) stays buildable from its own commit: a clean clone of it ran ``make synth place cts
 route`` without error (23:56 to 00:41, after the release 1.2 runs); its ECO and later stages were not
 run again.
-
-Since release 1.2 the RTL mends four faults of pointer processing (commits f7f01b9, 25fdbe0 and
-f9854f6; record *Pointer processing mends: run m1*): counts now restart on a change of state except
-the NDF count, three equal too-soon adjustment patterns are accepted as a new pointer, the store
-writer holds O to the pointer at every position 0 and realigns a path whose O has drifted (a reframe
-with unchanged pointers), and a recentre whose J1 byte was written before the realign sends path AIS
-for a frame first. Their tests run in CI (`make unit-benches`, `make chip-cases`). The layout of
-that RTL, run m1, was under way when this was written; the figures below are still release 1.2's.
 
 Release 1.2 adds to release 1.1 (record *Clock gating: runs g1 to g3*, and the specification's
 section *Clock gating*):
@@ -46,8 +50,7 @@ section *Clock gating*):
 
 The chip bench is locked at release 1.1's (tb/), with its runs and figures, and open items stand in
 signoff/pending, the project's one pending list, which holds the egress capacity miss. The RTL freeze,
-closed at release 1.2, was reopened after it for four pointer-processing faults (see *Since release
-1.2* below).
+closed at release 1.2, was reopened after it for the four pointer-processing faults above.
 
 Release notes, before and after by sign-off (power at the workload, typical corner; power by group from
 the sign-off's power/instances.tsv summed by `make power-groups`):
