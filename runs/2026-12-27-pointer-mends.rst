@@ -140,11 +140,18 @@ passed) and a functional sign-off of the RTL (lock, design, bench, coverage and 
      - ``eco shift after: setup slow 15.602 ns (0 endpoints), hold fast 0.051 ns (0 endpoints)``;
        ``eco hold after: setup slow -0.170 ns (1 endpoints), hold fast 0.050 ns (0 endpoints)``
    * - ECO: functional session
-     - running at 16:10
-     - ``eco func before: setup slow 0.591 ns (0 endpoints), hold fast -0.115 ns (2 endpoints)``
+     - about 16:25
+     - ``eco func before: setup slow 0.591 ns (0 endpoints), hold fast -0.115 ns (2 endpoints)``;
+       ``eco func after: setup slow -0.436 ns (2 endpoints), hold fast -0.066 ns (2 endpoints)``
+   * - ECO: setup session
+     - running at 16:50
+     - ``setup guard at u_core/u_host/u_host_regs/read_select[1]$_DFFE_PN0P_/D: -0.436 to 0.040 ns``
+       (2 cells changed), the chip routed again
 
 The route stage took 1 h 36 min against 38 min in release 1.2's clean run; the CI dry run and the
 mutant runs shared the machine for the first part of it. The gate-level runs of the sign-off's
 gatesim check passed on the synthesized netlist (11 of 12 items; the twelfth needs the final
 database). The rest of the run, its sign-off and the own checks were not reached when this was
-written.
+written. The setup session resizes for setup alone, so the two hold endpoints at -0.066 ns after the
+functional session (the flow's figure at fast; which endpoints was not read) may stand, and the
+sign-off's hold check would then fail.

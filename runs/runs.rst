@@ -376,10 +376,10 @@ tree and routing exist. Cell area excludes filler cells.
      - 1,064,095 placed (52.89%); 1,220,434 at the end
    * - m1 (pointer mends)
      - 65b6a14 (RTL f9854f6, mends of release 1.2's RTL)
-     - ECO (functional session), build going on at 16:10; not signed off
-     - -0.788 (routed, before the ECO); +0.591 at the start of the ECO's functional session
+     - ECO (setup session), build going on at 16:50; not signed off
+     - -0.788 (routed, before the ECO); -0.436 after the ECO's functional session
      - -1.668 (routed, before the ECO)
-     - -0.101 (routed, before the ECO, fast)
+     - -0.101 (routed, before the ECO, fast); -0.066 after the ECO's functional session
      - 0 (global route)
      - router 0
      - 1,082,847 placed (53.82%)

@@ -17,8 +17,9 @@ drifted (a reframe with unchanged pointers), and a recentre whose J1 byte was wr
 realign sends path AIS for a frame first. Their tests run in CI (`make unit-benches`, `make
 chip-cases`). Run m1, a clean clone of 65b6a14 from 13:10, lays that RTL out: placement at 53.82% of
 the free core area, +0.174 ns of setup at slow after the tree, +0.201 ns at global route, and the
-ECO's shift and hold sessions done (shift hold +0.051 ns at fast); the ECO's functional session was
-running at 16:10. Its sign-off has not been run, so the figures below are still release 1.2's, except the capacity row,
+ECO's shift, hold and functional sessions done (after the functional one, setup -0.436 ns at slow on
+2 endpoints and hold -0.066 ns at fast on 2, the flow's figures); its setup session was running at
+16:50. Its sign-off has not been run, so the figures below are still release 1.2's, except the capacity row,
 which is measured on the current RTL.
 
 The last signed-off release is **release 1.2, commit 2f9b8d1**. A clean `SIGNOFF_RECORD=1 make
