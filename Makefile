@@ -89,8 +89,8 @@ macro-pins:
 
 # timing ECO at the sign-off's parasitics: the egress pins of its input timed one corner at a time, hold
 # under the shift and then the functional constraints, then the functional repair and the routing, then the
-# setup guard on that routing's extraction; reads the routed and filled database and writes 5_route.odb
-# again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
+# hold repair and the setup guard on that routing's extraction; reads the routed and filled database and
+# writes 5_route.odb again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
 # was measured on (x2e), since detailed routing depends on the thread count.
 .PHONY: eco
 ECO_ORFS := $(ORFS) NUM_CORES=6

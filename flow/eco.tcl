@@ -5,8 +5,9 @@
 #                     setup guard on the extraction
 #   ECO_MODE=func     slew, load and setup repair under the functional constraints at global-route
 #                     estimates, then routing of the whole design
-#   ECO_MODE=setup    slew and load repair and the setup guard on the routed database's extraction, then
-#                     routing of the whole design from the guides, new only for the nets that it changed
+#   ECO_MODE=setup    slew and load repair, hold repair and the setup guard on the routed database's
+#                     extraction, then routing of the whole design from the guides, new only for the nets
+#                     that it changed
 # Extraction reorders the database's wires and drops the router's patches, so the repair sessions read
 # the SPEF of an extraction session and never extract before they write the database.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -617,6 +618,12 @@ if { $mode in {shift hold} } {
   say "eco $mode: [llength $near] macro inputs within $::env(ECO_DRIVE_MARGIN)% of their slew limit"
   kf_buffer_remaining $block $near
   set_case_analysis 0 [get_ports test_mode]
+  # Hold once more, on this extraction: the hold session's drive buffers come after its hold repair, and
+  # in run m1 one of them took a path's hold away (eco_drive_11, a buf_8 after bank 3's bist_addr_q[3]
+  # into the macro's A_BIST_ADDR[3] and B_BIST_ADDR[3]: -0.066 ns at the fast corner on the functional
+  # session's extraction, which the functional session's repair at global-route estimates read as met).
+  summary "ahead of its hold repair"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -sequence "buffer"
   say "eco $mode: setup guard changed [kf_setup_guard $::env(ECO_FINAL_GUARD)] cells"
 } elseif { $mode == "func" } {
   # The rest of the repair works on global-route estimates, which it keeps up to date on the nets that it changes. On
