@@ -168,7 +168,8 @@ unit-benches:
 	build/unit/pointer_interpreter/bench | tee build/unit-pointer_interpreter.run | tail -3
 	grep -q '^BENCH PASS' build/unit-pointer_interpreter.run
 
-# chip cases at the pins: a recentre soon after a realign, and a west reframe with unchanged pointers
+# chip cases at the pins: a recentre soon after a realign on each side, and a reframe with unchanged
+# pointers on each side, the east one with an STS-3c group
 # (tb/kingfisher_cases_tb.sv, which also holds the capacity run of make egress-capacity). Pads and the clock multiplexer take their Liberty functions, the clock gate
 # and the macro their own models, as in the sign-off's bench. CHIP_CASES_RTL selects another RTL tree.
 CHIP_CASES_RTL ?= rtl

@@ -956,11 +956,13 @@ figures below.
 
 Two further benches run in CI. The case bench's capacity run is described under `Line rate`_, and
 ``make egress-capacity`` runs it at 0.99 and at the listed figure. A unit bench of the pointer interpreter (``make unit-benches``)
-drives pointer words at its pins and checks the counts across changes of state and the new pointers
-that come as too-soon adjustment patterns. A chip bench of its own (``make chip-cases``) checks, at
+drives pointer words at its pins and checks the counts across changes of state, the new pointers
+that come as too-soon increment or decrement patterns, NDF enabled words with P above 782 and every
+value of the SS bits. A chip bench of its own (``make chip-cases``) checks, at
 the pins, that the first J1 after an egress NDF that follows a realign is the J1 that the source
-carried, at four decision phases, and that every west slot carries its bytes at the pointer's
-offsets again within three frames of a west reframe with unchanged pointers.
+carried, at four decision phases on the west and one on the east, and that after a reframe with
+unchanged pointers on either side every slot of that side carries its bytes at the pointer's offsets
+again within three frames, the east one with an STS-3c group among its paths.
 
 Utilization, the keep-out, pin sides, macro orientation, scan chain lengths and the scan shift
 simulation are measured by the project's own scripts. Flat timing needs no extra check because the

@@ -406,10 +406,12 @@ These are open, and each needs a better test.
   a master byte at the store writer in that cycle would not be written. This was read from the RTL and
   has not been shown in simulation. The byte clears the path's offset-0 flag, so no egress slot takes
   its place as J1.
-- The case bench runs one reframe, cut in row 5 with one sys_fp phase and no STS-3c group, and the
-  recentre case on the west side only. The interpreter's unit bench has no too-soon decrement
-  pattern. An NDF enabled word with P above 782 counts as invalid and ends a run of NDF, and the SS
-  bits are not checked. Neither reading of G.783 is tested.
+- The case bench cuts one frame on each side. The west frame is cut in row 5 with sys_fp 344 line
+  bytes after the cut, and the east frame in row 4 with sys_fp about 944 bytes after it and STS-3 0
+  of the east an STS-3c group. The recentre case runs at four sys_fp phases on the west and one on the
+  east. Cuts in rows 0 to 3, other phases and groups on the west are not run. The reframe's check of
+  the first J1 after each recentre holds only while the slot decides less than 128 path bytes after
+  position 0, which both phases meet.
 - On a passing load the capacity run's figure is the egress clock's rate against the core clock, so it
   shows that the lanes kept up and not how much they could spare. Its STORE_LATCH check has not been
   seen to fail.

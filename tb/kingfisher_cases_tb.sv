@@ -58,6 +58,7 @@ module kingfisher_cases_tb;
   );
 
   localparam logic [15:0] REG_MAP_COMMIT = 16'h0002;
+  localparam logic [15:0] REG_CONCAT = 16'h0003;
   localparam logic [15:0] REG_MAP = 16'h0010;
   localparam logic [15:0] REG_LOP_STATUS = 16'h0030;
   localparam logic [15:0] REG_EVENT_LATCH = 16'h003A;
@@ -127,6 +128,7 @@ module kingfisher_cases_tb;
   int         offset [24];
   int         last_j1 [24];
   int         action [24];
+  int         frame_action [24];
   int         action_pointer [24];
   int         just [24];
   logic [7:0] h2_next [24];
@@ -134,6 +136,7 @@ module kingfisher_cases_tb;
   int         sent_inc [24];
   int         sent_dec [24];
   int         fresh_spe = 1000;
+  logic [3:0] line_concat [2];
 
   event line_frame [2];
 
@@ -146,6 +149,16 @@ module kingfisher_cases_tb;
     return ((value % SPE_BYTES) + SPE_BYTES) % SPE_BYTES;
   endfunction
 
+  // master of an ingress group member, -1 for a single path or a master
+  function automatic int line_master(int path);
+    int slot;
+    slot = path % 12;
+    if (slot >= 4 && line_concat[path / 12][slot % 4]) begin
+      return path - slot + slot % 4;
+    end
+    return -1;
+  endfunction
+
   function automatic logic [7:0] spe_byte_value(int path, int number, int spe_offset);
     return payload(path, 32'(number * 1024 + spe_offset));
   endfunction
@@ -156,6 +169,17 @@ module kingfisher_cases_tb;
     spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
     fresh_spe += 100;
     just[path] = 0;
+  endfunction
+
+  // every egress slot fed by the path judges its first J1 after its next NDF against this SPE's J1
+  function automatic void await_j1(int path, int number);
+    for (int slot = 0; slot < 24; slot++) begin
+      if (source[slot] == path) begin
+        await_spe[slot] = number;
+        await_ndf[slot] = 1'b0;
+        await_ais[slot] = 0;
+      end
+    end
   endfunction
 
   function automatic logic [7:0] next_payload(int path);
@@ -175,6 +199,15 @@ module kingfisher_cases_tb;
   function automatic logic [7:0] pointer_h1(int path);
     logic [3:0] flag;
     logic [9:0] value;
+    int         master;
+
+    // a member repeats its master's pointer action of this frame, whose H1 came first
+    master = line_master(path);
+    if (master >= 0) begin
+      action[path] = frame_action[master];
+      action_pointer[path] = action_pointer[master];
+    end
+    frame_action[path] = action[path];
     if (offset[path] != spe_mod(-pointer[path])) begin
       fail($sformatf("bench error: path %0d offset %0d does not follow pointer %0d", path, offset[path], pointer[path]));
     end
@@ -201,18 +234,16 @@ module kingfisher_cases_tb;
         offset[path] = spe_mod(-pointer[path]);
         spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
         ndf_spe[path] = fresh_spe;
-        for (int slot = 0; slot < 24; slot++) begin
-          if (source[slot] == path) begin
-            await_spe[slot] = fresh_spe;
-            await_ndf[slot] = 1'b0;
-            await_ais[slot] = 0;
-          end
-        end
+        await_j1(path, fresh_spe);
         fresh_spe += 100;
       end
       default: ;
     endcase
     action[path] = ACT_NONE;
+    if (master >= 0) begin
+      h2_next[path] = 8'hFF;
+      return 8'h93;
+    end
     h2_next[path] = value[7:0];
     return {flag, 2'b00, value[9:8]};
   endfunction
@@ -242,8 +273,11 @@ module kingfisher_cases_tb;
   endfunction
 
   // a cut ends the frame at cut_index and starts the next one there with the same pointers
+  // an egress slot that decides less than 128 path bytes after position 0, where the writer realigns, sends the
+  // first J1 stored after that position first, which for a pointer of 522 or more is the second SPE's
   function automatic void line_step(int port);
     int index;
+    int path;
     if (!line_on[port]) begin
       in_byte[port] = 8'h00;
       in_pulse[port] = 1'b0;
@@ -254,7 +288,9 @@ module kingfisher_cases_tb;
       cut_index[port] = -1;
       index = 0;
       for (int slot = 0; slot < 12; slot++) begin
-        restart_payload(port * 12 + slot);
+        path = port * 12 + slot;
+        await_j1(path, pointer[path] >= 522 ? fresh_spe + 1 : fresh_spe);
+        restart_payload(path);
       end
     end
     in_byte[port] = line_byte(port, index / ROW_BYTES, (index % ROW_BYTES) / 12, index % 12);
@@ -278,11 +314,13 @@ module kingfisher_cases_tb;
   int fp_count = 0;
   int fp_target = -1;
   bit fp_moved = 0;
+  int fp_index [2];
 
   always @(negedge eg_clk) begin
     sys_fp <= 1'b0;
     if (fp_target >= 0 && in_index[0] == fp_target) begin
       sys_fp <= 1'b1;
+      fp_index = in_index;
       fp_count = FRAME_BYTES;
       fp_target = -1;
       fp_moved = 1'b1;
@@ -292,6 +330,7 @@ module kingfisher_cases_tb;
       fp_count--;
       if (fp_count == 0) begin
         sys_fp <= 1'b1;
+        fp_index = in_index;
         fp_count = FRAME_BYTES;
       end
     end
@@ -318,6 +357,8 @@ module kingfisher_cases_tb;
   bit         allow [24];
   bit         armed [24];
   logic [7:0] h1_seen [24];
+  logic [7:0] h2_seen [24];
+  bit         members_checked = 1'b0;
   int         ndf_seen [24];
   int         ais_seen [24];
   int         last_ndf_pointer [24];
@@ -469,7 +510,7 @@ module kingfisher_cases_tb;
         logic [7:0] expected;
         expected = spe_byte_value(source[slot], await_spe[slot], 0);
         if (data != expected || number != await_spe[slot]) begin
-          fail($sformatf("egress slot %0d: first J1 after its NDF (pointer %0d, %0d path AIS frames) is %0h, expected %0h, the J1 of SPE %0d that the ingress NDF started (the bench dates this J1 to SPE %0d)",
+          fail($sformatf("egress slot %0d: first J1 after its NDF (pointer %0d, %0d path AIS frames) is %0h, expected %0h, the J1 of SPE %0d, the first after the ingress NDF or realign (the bench dates this J1 to SPE %0d)",
                          slot, eg_pointer[slot], await_ais[slot], data, expected, await_spe[slot], number));
         end else begin
           first_j1_good[slot]++;
@@ -505,6 +546,37 @@ module kingfisher_cases_tb;
     end
   endfunction
 
+  // master slot of an egress group member, -1 for any other slot
+  function automatic int slot_master(int slot);
+    int master;
+    int path;
+    if (slot % 12 < 4) begin
+      return -1;
+    end
+    master = slot - slot % 12 + slot % 4;
+    path = source[master];
+    return path % 12 < 4 && line_concat[path / 12][path % 12] ? master : -1;
+  endfunction
+
+  // a member sends the concatenation indication, or path AIS with its master, and moves as its master does
+  function automatic void member_start(int slot, logic [7:0] h2);
+    int         master;
+    logic [7:0] h1;
+    logic [7:0] expected;
+    master = slot_master(slot);
+    if (master < 0) begin
+      window_start(slot, h1_seen[slot], h2);
+      return;
+    end
+    h1 = h1_seen[slot];
+    expected = h1_seen[master] == 8'hFF && h2_seen[master] == 8'hFF ? 8'hFF : 8'h93;
+    if ((armed[slot] || members_checked) && (h1 != expected || h2 != 8'hFF)) begin
+      fail($sformatf("egress slot %0d, member of slot %0d: H1 %0h H2 %0h, expected %0h ff", slot, master, h1, h2,
+                     expected));
+    end
+    window_start(slot, h1_seen[master], h2_seen[master]);
+  endfunction
+
   function automatic void egress_byte(int lane, int row, int column, int slot_index, logic [7:0] data);
     int slot;
     slot = lane * 12 + slot_index;
@@ -515,7 +587,8 @@ module kingfisher_cases_tb;
       if (column == 0) begin
         h1_seen[slot] = data;
       end else if (column == 1) begin
-        window_start(slot, h1_seen[slot], data);
+        h2_seen[slot] = data;
+        member_start(slot, data);
       end else if (kind[slot] == KIND_VALID && eg_just[slot] == 2) begin
         payload_byte(slot, -1, data);
       end else if (armed[slot] && kind[slot] != KIND_UNKNOWN && data != (kind[slot] == KIND_AIS ? 8'hFF : 8'h00)) begin
@@ -717,7 +790,13 @@ module kingfisher_cases_tb;
     #200.0;
     macro_checking = 1;
     for (int path = 0; path < 24; path++) begin
+      if (line_master(path) >= 0) begin
+        pointer[path] = pointer[line_master(path)];
+      end
       restart_payload(path);
+    end
+    if ({line_concat[1], line_concat[0]} != 8'h00) begin
+      write_reg(REG_CONCAT, {24'd0, line_concat[1], line_concat[0]});
     end
     fp_target = first_pulse;
     line_on[0] = 1'b1;
@@ -753,25 +832,34 @@ module kingfisher_cases_tb;
     return egress_pointer <= 128 ? 128 - egress_pointer : 911 - egress_pointer;
   endfunction
 
-  // fault 1: path 0 takes NDF to 750 while egress slot 0's H1 decision lies shortly after the realign
+  // recentre after a realign: path 0 takes NDF to 750 while egress slot 0's H1 decision lies shortly after the
+  // realign, at four phases, then path 12 and egress slot 12 on the east at the last of them
   task automatic run_recentre();
-    int places [4] = '{128, 344, 656, 1112};
-    int trials;
-    note("recentre: path 0 at pointer 357 takes NDF to 750, egress slot 0 decides at four phases after the realign");
+    int places [5] = '{128, 344, 656, 1112, 1112};
+    int paths [5] = '{0, 0, 0, 0, 12};
+    int trials [24];
+    note("recentre: paths 0 and 12 at pointer 357 take NDF to 750, egress slot 0 decides at four phases after the realign and slot 12 at one");
     for (int path = 0; path < 24; path++) begin
       pointer[path] = (path * 131 + 50) % SPE_BYTES;
+      trials[path] = 0;
     end
     pointer[0] = 357;
+    pointer[12] = 357;
     bring_up(places[0]);
     set_armed(24'hFFFFFF, 1'b1);
     set_allow(24'hFFFFFF, 1'b0);
-    trials = 0;
-    for (int trial = 0; trial < 4; trial++) begin
+
+    // egress slot s carries path s
+    for (int trial = 0; trial < 5; trial++) begin
+      int path;
+      int lane;
       int ndf_before;
       int decided;
+      path = paths[trial];
+      lane = path / 12;
 
       // egress frame placed against the west frame, every slot recentres after the restart
-      if (trial > 0) begin
+      if (trial > 0 && places[trial] != places[trial - 1]) begin
         set_allow(24'hFFFFFF, 1'b1);
         fp_moved = 1'b0;
         fp_target = places[trial];
@@ -784,62 +872,134 @@ module kingfisher_cases_tb;
       end
 
       // the realign under test
-      ndf_before = ndf_seen[0];
-      allow[0] = 1'b1;
-      send_ndf(0, 750);
-      expect_ingress_pointer(0, 750);
-      wait_lane_frames(0, 3);
-      if (ndf_seen[0] == ndf_before) begin
-        fail($sformatf("trial %0d: egress slot 0 sent no NDF within 3 frames of the ingress NDF", trial));
+      ndf_before = ndf_seen[path];
+      allow[path] = 1'b1;
+      send_ndf(path, 750);
+      expect_ingress_pointer(path, 750);
+      wait_lane_frames(lane, 3);
+      if (ndf_seen[path] == ndf_before) begin
+        fail($sformatf("trial %0d: egress slot %0d sent no NDF within 3 frames of the ingress NDF", trial, path));
       end else begin
-        decided = decision_offset(last_ndf_pointer[0]) - (SPE_BYTES - 750);
-        note($sformatf("trial %0d: slot 0 recentred with pointer %0d, its decision came %0d path-0 bytes after the realign",
-                       trial, last_ndf_pointer[0], decided));
+        decided = decision_offset(last_ndf_pointer[path]) - (SPE_BYTES - 750);
+        note($sformatf("trial %0d: slot %0d recentred with pointer %0d, its decision came %0d path-%0d bytes after the realign",
+                       trial, path, last_ndf_pointer[path], decided, path));
         if (decided < 1 || decided > 95) begin
-          fail($sformatf("trial %0d: the decision came %0d path-0 bytes after the realign, outside the 1 to 95 this trial places it in",
-                         trial, decided));
+          fail($sformatf("trial %0d: the decision came %0d path-%0d bytes after the realign, outside the 1 to 95 this trial places it in",
+                         trial, decided, path));
         end
       end
-      if (await_spe[0] >= 0) begin
-        fail($sformatf("trial %0d: egress slot 0 showed no J1 after its NDF", trial));
-        await_spe[0] = -1;
+      if (await_spe[path] >= 0) begin
+        fail($sformatf("trial %0d: egress slot %0d showed no J1 after its NDF", trial, path));
+        await_spe[path] = -1;
       end
-      allow[0] = 1'b0;
-      wait_lane_frames(0, 3);
+      allow[path] = 1'b0;
+      wait_lane_frames(lane, 3);
 
       // back to 357, a realign whose recentre needs no wait
-      allow[0] = 1'b1;
-      send_ndf(0, 357);
-      wait_lane_frames(0, 3);
-      if (await_spe[0] >= 0) begin
-        fail($sformatf("trial %0d: egress slot 0 showed no J1 after its NDF back to 357", trial));
-        await_spe[0] = -1;
+      allow[path] = 1'b1;
+      send_ndf(path, 357);
+      wait_lane_frames(lane, 3);
+      if (await_spe[path] >= 0) begin
+        fail($sformatf("trial %0d: egress slot %0d showed no J1 after its NDF back to 357", trial, path));
+        await_spe[path] = -1;
       end
-      allow[0] = 1'b0;
-      wait_lane_frames(0, 1);
-      trials++;
+      allow[path] = 1'b0;
+      wait_lane_frames(lane, 1);
+      trials[path]++;
     end
-    if (first_j1_good[0] != 2 * trials) begin
-      fail($sformatf("egress slot 0: %0d of %0d first J1 checks passed", first_j1_good[0], 2 * trials));
+    for (int path = 0; path < 24; path++) begin
+      if (first_j1_good[path] != 2 * trials[path]) begin
+        fail($sformatf("egress slot %0d: %0d of %0d first J1 checks passed", path, first_j1_good[path],
+                       2 * trials[path]));
+      end
     end
   endtask
 
-  // fault 2: the west framer cuts a frame in row 5 and starts the next with the same pointers
-  task automatic run_reframe();
-    int justified [6] = '{1, 4, 9, 14, 19, 22};
+  // a frame of one port cut at a row and column and the next started there with the same pointers; every slot of
+  // that side recentres within three frames, sends the first J1 stored after the realign first, and then carries
+  // its path for four frames
+  task automatic reframe(input int port, input int row, input int column);
     int before_ok [24];
     int before_bad [24];
     int ndf_before [24];
+    int ais_before [24];
+    int place;
+    int first;
+    logic [31:0] value;
+    place = row * ROW_BYTES + column * 12;
+    first = 12 * port;
+    for (int slot = 0; slot < 24; slot++) begin
+      ndf_before[slot] = ndf_seen[slot];
+    end
+    wait_line_row(port, row - 1);
+    cut_index[port] = place;
+    for (int slot = 0; slot < 24; slot++) begin
+      ais_before[slot] = ais_seen[slot];
+    end
+    set_armed(24'hFFF << first, 1'b0);
+    set_allow(24'hFFF << first, 1'b1);
+    note($sformatf("%s frame cut in row %0d, column %0d, the last sys_fp %0d line bytes after the cut's place",
+                   port == 0 ? "west" : "east", row, column, (fp_index[port] - place + FRAME_BYTES) % FRAME_BYTES));
+    wait_lane_frames(port, 3);
+    for (int slot = first; slot < first + 12; slot++) begin
+      if (ndf_seen[slot] == ndf_before[slot]) begin
+        fail($sformatf("egress slot %0d did not recentre within 3 frames of the reframe", slot));
+      end else begin
+        note($sformatf("egress slot %0d recentred with pointer %0d after %0d path AIS frames (path pointer %0d)", slot,
+                       last_ndf_pointer[slot], ais_seen[slot] - ais_before[slot], pointer[slot]));
+      end
+      if (await_spe[slot] >= 0) begin
+        fail($sformatf("egress slot %0d showed no J1 after its NDF", slot));
+        await_spe[slot] = -1;
+      end
+    end
+
+    // then every byte under its pointer, for four frames
+    for (int slot = 0; slot < 24; slot++) begin
+      before_ok[slot] = bytes_ok[slot];
+      before_bad[slot] = bytes_bad[slot];
+    end
+    set_allow(24'hFFF << first, 1'b0);
+    set_armed(24'hFFF << first, 1'b1);
+    wait_lane_frames(port, 4);
+    for (int slot = 0; slot < 24; slot++) begin
+      int good;
+      int bad;
+      good = bytes_ok[slot] - before_ok[slot];
+      bad = bytes_bad[slot] - before_bad[slot];
+      if (bad > 0 || good < 4 * 700) begin
+        fail($sformatf("egress slot %0d: %0d SPE bytes right and %0d wrong in the four frames from the third after the %s cut",
+                       slot, good, bad, port == 0 ? "west" : "east"));
+      end
+    end
+    read_reg(REG_LOP_STATUS, value);
+    if (value[23:0] != 24'h0) begin
+      fail($sformatf("LOP_STATUS %h after the %s reframe", value, port == 0 ? "west" : "east"));
+    end
+  endtask
+
+  // reframe: a framer cuts a frame and starts the next with the same pointers, first on the west in row 5, then on
+  // the east in row 4 with STS-3 0 of the east an STS-3c group
+  task automatic run_reframe();
+    int justified [7] = '{1, 4, 9, 12, 14, 19, 22};
     logic [31:0] value;
     int ndf_steady [24];
     int ais_steady [24];
-    note("reframe: steady frames with justifications, then a west frame cut in row 5 with unchanged pointers");
+    note("reframe: steady frames with justifications, then a west frame cut in row 5 and an east frame cut in row 4 with unchanged pointers");
     for (int path = 0; path < 24; path++) begin
       pointer[path] = (path * 67 + 30) % SPE_BYTES;
     end
+    line_concat[1] = 4'b0001;
+    pointer[12] = 760;
 
-    // sys_fp 344 bytes after the cut's place, so the recentres come about 24 path bytes after position 0
+    // sys_fp 344 bytes after the west cut's place, so the west recentres come about 24 path bytes after position 0;
+    // the east line starts with the west, so sys_fp comes about 944 bytes after the east cut's place and the east
+    // recentres come about 74 path bytes after position 0, before the group's J1 at pointer 759 is stored under the
+    // new alignment
     bring_up(5 * ROW_BYTES + 40 * 12 + 344);
+
+    // the group stays valid, so its member words are judged through the recentres as well
+    members_checked = 1'b1;
     set_armed(24'hFFFFFF, 1'b1);
     set_allow(24'hFFFFFF, 1'b0);
     for (int slot = 0; slot < 24; slot++) begin
@@ -848,20 +1008,20 @@ module kingfisher_cases_tb;
     end
 
     // steady frames: increments and decrements four frames apart, none may move an egress slot
-    for (int i = 0; i < 6; i++) begin
+    foreach (justified[i]) begin
       read_reg(REG_COUNTER + 16'(justified[i]), value);
       read_reg(REG_COUNTER + 16'(24 + justified[i]), value);
     end
     for (int frame = 0; frame < 12; frame++) begin
       wait_line_row(0, 1);
-      for (int i = 0; i < 6; i++) begin
+      foreach (justified[i]) begin
         if ((frame + i) % 4 == 0) begin
           action[justified[i]] = ((frame + i) / 4) % 2 == 0 ? ACT_INC : ACT_DEC;
         end
       end
     end
     wait_lane_frames(0, 2);
-    for (int i = 0; i < 6; i++) begin
+    foreach (justified[i]) begin
       int path;
       path = justified[i];
       read_reg(REG_COUNTER + 16'(path), value);
@@ -881,50 +1041,8 @@ module kingfisher_cases_tb;
     end
     note("steady frames: no egress slot left its pointer");
 
-    // the cut, then three frames for the west-fed slots to recentre
-    for (int slot = 0; slot < 12; slot++) begin
-      ndf_before[slot] = ndf_seen[slot];
-    end
-    wait_line_row(0, 4);
-    cut_index[0] = 5 * ROW_BYTES + 40 * 12;
-    for (int slot = 0; slot < 12; slot++) begin
-      ais_steady[slot] = ais_seen[slot];
-    end
-    set_armed(24'h000FFF, 1'b0);
-    set_allow(24'h000FFF, 1'b1);
-    note("west frame cut in row 5, column 40");
-    wait_lane_frames(0, 3);
-    for (int slot = 0; slot < 12; slot++) begin
-      if (ndf_seen[slot] == ndf_before[slot]) begin
-        fail($sformatf("egress slot %0d sent no NDF within 3 frames of the reframe", slot));
-      end else begin
-        note($sformatf("egress slot %0d recentred with pointer %0d after %0d path AIS frames (path pointer %0d)", slot,
-                       last_ndf_pointer[slot], ais_seen[slot] - ais_steady[slot], pointer[slot]));
-      end
-    end
-
-    // then every west-fed byte under its pointer, for four frames
-    for (int slot = 0; slot < 24; slot++) begin
-      before_ok[slot] = bytes_ok[slot];
-      before_bad[slot] = bytes_bad[slot];
-    end
-    set_allow(24'h000FFF, 1'b0);
-    set_armed(24'h000FFF, 1'b1);
-    wait_lane_frames(0, 4);
-    for (int slot = 0; slot < 24; slot++) begin
-      int good;
-      int bad;
-      good = bytes_ok[slot] - before_ok[slot];
-      bad = bytes_bad[slot] - before_bad[slot];
-      if (bad > 0 || good < 4 * 700) begin
-        fail($sformatf("egress slot %0d: %0d SPE bytes right and %0d wrong in the four frames from the third after the cut",
-                       slot, good, bad));
-      end
-    end
-    read_reg(REG_LOP_STATUS, value);
-    if (value[23:0] != 24'h0) begin
-      fail($sformatf("LOP_STATUS %h after the reframe", value));
-    end
+    reframe(0, 5, 40);
+    reframe(1, 4, 80);
   endtask
 
   // egress capacity: both lanes measured over whole frames with every slot judged at its pointer
@@ -1066,6 +1184,8 @@ module kingfisher_cases_tb;
       in_index[port] = 0;
       in_frames[port] = 0;
       cut_index[port] = -1;
+      line_concat[port] = 4'h0;
+      fp_index[port] = -1;
       in_byte[port] = 8'h00;
       in_pulse[port] = 1'b0;
       eg_index[port] = -1;
@@ -1079,6 +1199,7 @@ module kingfisher_cases_tb;
       offset[path] = 0;
       last_j1[path] = -1;
       action[path] = ACT_NONE;
+      frame_action[path] = ACT_NONE;
       action_pointer[path] = 0;
       just[path] = 0;
       h2_next[path] = 8'h00;
@@ -1092,6 +1213,7 @@ module kingfisher_cases_tb;
       allow[path] = 1'b1;
       armed[path] = 1'b0;
       h1_seen[path] = 8'h00;
+      h2_seen[path] = 8'h00;
       ndf_seen[path] = 0;
       ais_seen[path] = 0;
       last_ndf_pointer[path] = -1;

@@ -66,6 +66,7 @@ module pointer_interpreter_tb;
   string case_name;
   int slot;
   int frame;
+  logic [1:0] size_bits = 2'b00;
 
   function automatic void fail(string message);
     failures++;
@@ -74,7 +75,7 @@ module pointer_interpreter_tb;
   endfunction
 
   function automatic logic [15:0] word(input logic [3:0] ndf, input logic [9:0] value);
-    return {ndf, 2'b00, value};
+    return {ndf, size_bits, value};
   endfunction
 
   function automatic logic [15:0] normal(input logic [9:0] value);
@@ -215,16 +216,22 @@ module pointer_interpreter_tb;
     end_case();
   endtask
 
-  // 684 with its I bits inverted is 6, a new pointer while the increment is too soon
-  task automatic adjustment_pattern_too_soon();
-    start_case("three equal adjustment patterns too soon", 10);
-    acquire(683);
-    frame_check(normal(10'd683), NORM, 683, 1'b0);
-    frame_check(normal(10'd683 ^ I_BITS), NORM, 684, 1'b0, 1'b1);
-    frame_check(normal(10'd684 ^ I_BITS), NORM, 684, 1'b0);
-    frame_check(normal(10'd684 ^ I_BITS), NORM, 684, 1'b0);
-    frame_check(normal(10'd684 ^ I_BITS), NORM, 6, 1'b1);
-    frame_check(normal(10'd6), NORM, 6, 1'b0);
+  // three equal patterns while a step is too soon are a new pointer: 684 with its I bits inverted is 6, and 99
+  // with its D bits inverted is 310
+  task automatic patterns_too_soon(input string name, input int path, input int active, input int step);
+    logic [9:0] bits;
+    int         moved;
+    int         renewed;
+    bits = step > 0 ? I_BITS : D_BITS;
+    moved = active + step;
+    renewed = int'(10'(moved) ^ bits);
+    start_case(name, path);
+    acquire(active);
+    frame_check(normal(10'(active)), NORM, active, 1'b0);
+    frame_check(normal(10'(active) ^ bits), NORM, moved, 1'b0, step > 0, step < 0);
+    repeat (2) frame_check(normal(10'(renewed)), NORM, moved, 1'b0);
+    frame_check(normal(10'(renewed)), NORM, renewed, 1'b1);
+    frame_check(normal(10'(renewed)), NORM, renewed, 1'b0);
     end_case();
   endtask
 
@@ -264,27 +271,76 @@ module pointer_interpreter_tb;
     end_case();
   endtask
 
+  // seven NDF enabled words with pointers counting up from first, each accepted
+  task automatic accepted_ndf_run(input int first);
+    for (int n = 0; n < 7; n++) begin
+      frame_check(word(NDF_ENABLED, 10'(first + n)), NORM, first + n, 1'b1);
+    end
+  endtask
+
   // the NDF that leaves AIS is the first of the eight that give LOP
   task automatic ndf_count_from_ais();
     start_case("NDF count carried from AIS to NORM", 9);
     acquire(100);
     repeat (2) frame_check(16'hFFFF, NORM, 100, 1'b0);
     frame_check(16'hFFFF, AIS, 0, 1'b0);
-    for (int n = 0; n < 7; n++) begin
-      frame_check(word(NDF_ENABLED, 10'(400 + n)), NORM, 400 + n, 1'b1);
-    end
+    accepted_ndf_run(400);
     frame_check(word(NDF_ENABLED, 10'd407), LOP, 0, 1'b0);
     end_case();
+  endtask
+
+  // an NDF enabled word with P above 782 is invalid, so the run of NDF enabled starts again after it
+  task automatic ndf_out_of_range_ends_run();
+    start_case("NDF enabled above 782 ends a run of NDF", 6);
+    acquire(100);
+    accepted_ndf_run(400);
+    frame_check(word(NDF_ENABLED, 10'd783), NORM, 406, 1'b0);
+    accepted_ndf_run(500);
+    frame_check(word(NDF_ENABLED, 10'd507), LOP, 0, 1'b0);
+    end_case();
+  endtask
+
+  task automatic ndf_out_of_range_invalid();
+    start_case("NDF enabled above 782 counts as invalid", 8);
+    acquire(100);
+    repeat (7) frame_check(word(NDF_BAD, 10'd100), NORM, 100, 1'b0);
+    frame_check(word(NDF_ENABLED, 10'd1000), LOP, 0, 1'b0);
+    end_case();
+  endtask
+
+  // every pointer class with SS other than 00 behaves as with 00
+  task automatic size_bits_ignored();
+    for (int size = 1; size < 4; size++) begin
+      start_case($sformatf("SS bits %b ignored", 2'(size)), 2 + size);
+      size_bits = 2'(size);
+      acquire(200);
+      frame_check(normal(10'd200), NORM, 200, 1'b0);
+      frame_check(normal(10'd200 ^ I_BITS), NORM, 201, 1'b0, 1'b1);
+      repeat (3) frame_check(normal(10'd201), NORM, 201, 1'b0);
+      frame_check(normal(10'd201 ^ D_BITS), NORM, 200, 1'b0, 1'b0, 1'b1);
+      frame_check(word(NDF_ENABLED, 10'd500), NORM, 500, 1'b1);
+      frame_check(normal(10'd300), NORM, 500, 1'b0);
+      frame_check(normal(10'd300), NORM, 500, 1'b0);
+      frame_check(normal(10'd300), NORM, 300, 1'b1);
+      repeat (7) frame_check(word(NDF_BAD, 10'd300), NORM, 300, 1'b0);
+      frame_check(word(NDF_BAD, 10'd300), LOP, 0, 1'b0);
+      size_bits = 2'b00;
+      end_case();
+    end
   endtask
 
   initial begin
     new_pointers_into_lop();
     new_pointers_from_ais_into_lop();
-    adjustment_pattern_too_soon();
+    patterns_too_soon("three equal adjustment patterns too soon", 10, 683, 1);
+    patterns_too_soon("three equal decrement patterns too soon", 5, 100, -1);
     new_pointers_from_lop();
     single_pattern_too_soon();
     adjustments_at_spacing();
     ndf_count_from_ais();
+    ndf_out_of_range_ends_run();
+    ndf_out_of_range_invalid();
+    size_bits_ignored();
     if (failures == 0) begin
       $display("BENCH PASS");
     end else begin

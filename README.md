@@ -123,11 +123,9 @@ the specification's *Line rate* and the records named.
   (commit 3df2d1a), but its placement needed 1,137,195 um2 of cells, about 56.5% of the free core
   area against the floorplan's 53 +- 1, so it was taken out again. At the rated clocks the load is
   0.555 and the lanes keep up.
-- The pointer mends' tests cover one case each: the case bench's reframe is cut at one place with one
-  sys_fp phase and no STS-3c group, the recentre case runs on the west side only, and the interpreter
-  unit bench has no too-soon decrement pattern. Two readings of G.783 are unchanged and untested: an
-  NDF enabled word with P above 782 counts as invalid and ends a run of NDF, and the SS bits are never
-  checked.
+- The case bench cuts one frame on each side (the west in row 5, the east in row 4 with an STS-3c
+  group) at one sys_fp phase each, and runs the recentre case at four phases on the west and one on the
+  east. Cuts in rows 0 to 3, other phases and west groups are not run.
 - The reference model counts a realign from the offset check on the master only, where the RTL also
   raises it for the members, and it decides at H1, where the RTL decides a few cycles after the slot's
   last byte of row 2.
@@ -179,7 +177,7 @@ which is the project's sign-off.
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, results under build/flow |
 | `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `power-groups`, `correlate`, `macro-pins`, `check-views` | the own checks |
 | `make unit-benches` | cycle-exact unit benches of the event counters, the host registers and the pointer interpreter's counts |
-| `make chip-cases` | the case bench at the chip's pins: the first J1 after a recentre that follows a realign, and a west reframe with unchanged pointers |
+| `make chip-cases` | the case bench at the chip's pins: the first J1 after a recentre that follows a realign, and a reframe with unchanged pointers, on each side |
 | `make egress-capacity` | the case bench's capacity run at 0.99 and at the figure listed in signoff/pending, which must pass, and 0.01 above it, which must fail |
 | `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL with the later functional mends applied (tests/cases/equiv_release_mends.patch), the gates taken as enables |
 | `make gate-activity` | the fraction of core cycles in which each clock gate is open, in the chip bench's workload run |
