@@ -89,8 +89,8 @@ macro-pins:
 
 # timing ECO at the sign-off's parasitics: the egress pins of its input timed one corner at a time, hold
 # under the shift and then the functional constraints, then the functional repair and the routing, then the
-# hold repair and the setup guard on that routing's extraction, then the router's last markers routed
-# again; reads the routed and filled database and writes 5_route.odb again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
+# hold repair and the setup guard on that routing's extraction; reads the routed and filled database and
+# writes 5_route.odb again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
 # was measured on (x2e), since detailed routing depends on the thread count.
 .PHONY: eco
 ECO_ORFS := $(ORFS) NUM_CORES=6
@@ -116,11 +116,8 @@ eco:
 		ECO_MODE=func ECO_INPUT=5_4_eco_hold.odb ECO_OUTPUT=5_5_eco.odb \
 		ECO_SPEF=$(RESULTS)/5_4_eco_func_before.spef
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_setup \
-		ECO_MODE=setup ECO_INPUT=5_5_eco.odb ECO_OUTPUT=5_6_eco_setup.odb \
+		ECO_MODE=setup ECO_INPUT=5_5_eco.odb ECO_OUTPUT=5_route.odb \
 		ECO_SPEF=$(RESULTS)/5_4_eco_func_after.spef
-	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_7_eco_repair \
-		ECO_MODE=repair ECO_INPUT=5_6_eco_setup.odb ECO_OUTPUT=5_route.odb \
-		ECO_SPEF=$(RESULTS)/5_4_eco_setup_after.spef ECO_DRC=5_4_eco_setup_drc.rpt
 	$(MAKE) --no-print-directory route-reports
 
 # final database and the flow's own stream, then seal ring and fill (flow/gds.mk)

@@ -105,10 +105,6 @@ export ECO_GUARD_HOLD = 0.15
 # guard's 0.1 ns covers the rerouting of the resized cells' own nets and the flow's 30 ps correlation
 # with the sign-off (make correlate).
 export ECO_FINAL_GUARD = 0.1
-# passes of the detailed router in the last ECO session's full routing; markers that it leaves go to
-# the repair session, which routes only their nets again. In run m1 four markers stood from the 12th pass
-# to the 19th, at 2 to 6 minutes a pass.
-export ECO_ROUTE_ITERATIONS = 14
 # register clock pins over this slew at the slow corner on the ECO's input get a clock buffer of their own (ns)
 export ECO_CLOCK_SLEW = 0.15
 

@@ -7,9 +7,7 @@
 #                     estimates, then routing of the whole design
 #   ECO_MODE=setup    slew and load repair, hold repair and the setup guard on the routed database's
 #                     extraction, then routing of the whole design from the guides, new only for the nets
-#                     that it changed, up to ECO_ROUTE_ITERATIONS passes of the detailed router
-#   ECO_MODE=repair   the nets of the detailed router's markers left by ECO_DRC lose their wires and are
-#                     routed again, the rest kept
+#                     that it changed
 # Extraction reorders the database's wires and drops the router's patches, so the repair sessions read
 # the SPEF of an extraction session and never extract before they write the database.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -715,60 +713,14 @@ if { $mode in {shift hold} } {
 # routed every net again from its guides and stopped on a macro pin without an access point (DRT-1231 at
 # bank 0 B_DIN[0], a net that it had not changed). The guides of the unchanged nets are those of the
 # functional session's routing, which the setup session's extraction read.
-# The repair session clears only the nets named by the markers that the setup session's router left.
-# In run m1 that router held four Metal2 markers (two spacing, two short) from its 12th pass to its
-# 19th, at 2 to 6 minutes a pass. The route stage's router had held four such markers from its 15th
-# pass, between the root net of the event counters' gated clock path_clk[17], which has the tree's
-# non-default spacing, and two signal nets beside its buf_16, and cleared them at its 19th.
 set cleared 0
-if { $mode == "repair" } {
-  set marked {}
-  set markers 0
-  set in [open $::env(REPORTS_DIR)/$::env(ECO_DRC)]
-  while { [gets $in line] >= 0 } {
-    if { [string match "violation type:*" $line] } {
-      incr markers
-    } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] } {
-      # names keep their escapes, as the database has them
-      foreach source [split [string trim $sources] " "] {
-        if { $source == "" } {
-          continue
-        } elseif { [string match net:* $source] } {
-          dict set marked [string range $source 4 end] 1
-        } else {
-          say "eco $mode: marker source $source is no net, left as it is"
-        }
-      }
-    }
+foreach net [$block getNets] {
+  if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
   }
-  close $in
-  foreach name [dict keys $marked] {
-    set net [$block findNet $name]
-    if { $net == "NULL" } {
-      utl::error FLW 957 "net $name of a routing marker not found"
-    }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  say "eco $mode: $markers markers in $::env(ECO_DRC); wires of $cleared nets cleared"
-  if { $markers == 0 } {
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-    exit
-  }
-} else {
-  foreach net [$block getNets] {
-    if { [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  say "eco $mode: [llength $reroute] nets changed; wires of $cleared nets cleared"
 }
+say "eco $mode: [llength $reroute] nets changed; wires of $cleared nets cleared"
 
 # guides that the global router marked congested are written again unmarked (see below); returns how
 # many nets had them
@@ -812,9 +764,7 @@ global_route -end_incremental -allow_congestion
 # routing; without it the rerouted chip had 19 nets over the antenna ratio at sign-off
 repair_antennas -iterations 5
 check_placement -verbose
-set iterations [expr { $mode == "setup" ? $::env(ECO_ROUTE_ITERATIONS) : 64 }]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_${mode}_drc.rpt -droute_end_iter $iterations \
-  -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 say "eco $mode: guides of [kf_unmark_congested $block] nets were marked congested"
 detailed_route {*}$route_args
 set antenna_rounds 0
