@@ -105,6 +105,8 @@ export ECO_GUARD_HOLD = 0.15
 # guard's 0.1 ns covers the rerouting of the resized cells' own nets and the flow's 30 ps correlation
 # with the sign-off (make correlate).
 export ECO_FINAL_GUARD = 0.1
+# stages of those paths over this slew at slow get a buffer at their driver first (ns)
+export ECO_PATH_SLEW = 0.6
 # register clock pins over this slew at the slow corner on the ECO's input get a clock buffer of their own (ns)
 export ECO_CLOCK_SLEW = 0.15
 

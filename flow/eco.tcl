@@ -264,7 +264,7 @@ proc kf_delay_chain_nets { free } {
 # at 0.61 ns against 0.595, on the ECO's input and after the repair alike), and a macro output over its
 # 64 fF (run r12, bank 4's B_DOUT[8] on a 2-pin net at 76 fF on the hold session's extraction and 74.6 fF
 # at sign-off). A macro's buffer goes at the driving pin. Nets at pads are left to the repair.
-proc kf_buffer_remaining { block { extra {} } } {
+proc kf_buffer_remaining { block { extra {} } { prefix eco_drive } } {
   set nets {}
   foreach name [lsort -unique [concat [kf_electrical_violators] $extra]] {
     # a macro input from the extra list keeps its antenna diode (flow/macro_diodes.tcl) on the macro's
@@ -316,8 +316,8 @@ proc kf_buffer_remaining { block { extra {} } } {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $name] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name eco_drive_$count -net_name eco_drive_net_$count
-    say "eco $::mode: buffer eco_drive_$count after [[$driver getInst] getName] on $name"
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+    say "eco $::mode: buffer ${prefix}_$count after [[$driver getInst] getName] on $name"
     incr count
   }
   return $count
@@ -501,6 +501,25 @@ proc kf_guard_try { inst_name pin_name end_name masters } {
   return ""
 }
 
+# output pins of standard cells over ECO_PATH_SLEW ns of slew on the worst path to each endpoint under
+# guard ns of setup at slow
+proc kf_slow_stages { guard } {
+  set pins {}
+  foreach path [find_timing_paths -scenes slow -path_delay max -slack_max $guard -group_path_count 10000 \
+    -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] != "output" || [get_property $pin slew_max] <= $::env(ECO_PATH_SLEW) } {
+        continue
+      }
+      if { [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] getType] == "CORE" } {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 proc kf_setup_guard { guard } {
   set ends [lmap path [find_timing_paths -scenes slow -path_delay max -slack_max $guard \
     -group_path_count 10000 -endpoint_path_count 1] { get_full_name [get_property $path endpoint] }]
@@ -618,6 +637,13 @@ if { $mode in {shift hold} } {
   say "eco $mode: [llength $near] macro inputs within $::env(ECO_DRIVE_MARGIN)% of their slew limit"
   kf_buffer_remaining $block $near
   set_case_analysis 0 [get_ports test_mode]
+  # A small cell into a long wire on a path under the guard gets a buffer at its driver. Sizing alone left
+  # run m1 short: the guard took host read_select[1] from -0.436 to +0.040 ns, and the routing after
+  # it to -0.149, with three such stages on the path (a nor2_2 into 178 fF at 1.16 ns of slew, a
+  # nand3_1 into 109 fF at 1.52 ns, a nand2_2 into 162 fF at 0.83 ns).
+  set stages [kf_slow_stages $::env(ECO_FINAL_GUARD)]
+  say "eco $mode: [llength $stages] stages over $::env(ECO_PATH_SLEW) ns of slew under the guard"
+  kf_buffer_remaining $block $stages eco_path
   # Hold once more, on this extraction: the hold session's drive buffers come after its hold repair, and
   # in run m1 one of them took a path's hold away (eco_drive_11, a buf_8 after bank 3's bist_addr_q[3]
   # into the macro's A_BIST_ADDR[3] and B_BIST_ADDR[3]: -0.066 ns at the fast corner on the functional
