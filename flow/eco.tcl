@@ -264,9 +264,13 @@ proc kf_delay_chain_nets { free } {
 # at 0.61 ns against 0.595, on the ECO's input and after the repair alike), and a macro output over its
 # 64 fF (run r12, bank 4's B_DOUT[8] on a 2-pin net at 76 fF on the hold session's extraction and 74.6 fF
 # at sign-off). A macro's buffer goes at the driving pin. Nets at pads are left to the repair.
-proc kf_buffer_remaining { block { extra {} } { prefix eco_drive } } {
+proc kf_buffer_remaining { block { extra {} } { prefix eco_drive } { violators 1 } } {
   set nets {}
-  foreach name [lsort -unique [concat [kf_electrical_violators] $extra]] {
+  set names $extra
+  if { $violators } {
+    set names [concat [kf_electrical_violators] $extra]
+  }
+  foreach name [lsort -unique $names] {
     # a macro input from the extra list keeps its antenna diode (flow/macro_diodes.tcl) on the macro's
     # side of the buffer; the violators' nets keep the rule of the hold session
     set near [expr {$name in $extra}]
@@ -643,7 +647,7 @@ if { $mode in {shift hold} } {
   # nand3_1 into 109 fF at 1.52 ns, a nand2_2 into 162 fF at 0.83 ns).
   set stages [kf_slow_stages $::env(ECO_FINAL_GUARD)]
   say "eco $mode: [llength $stages] stages over $::env(ECO_PATH_SLEW) ns of slew under the guard"
-  kf_buffer_remaining $block $stages eco_path
+  kf_buffer_remaining $block $stages eco_path 0
   # Hold once more, on this extraction: the hold session's drive buffers come after its hold repair, and
   # in run m1 one of them took a path's hold away (eco_drive_11, a buf_8 after bank 3's bist_addr_q[3]
   # into the macro's A_BIST_ADDR[3] and B_BIST_ADDR[3]: -0.066 ns at the fast corner on the functional
@@ -807,9 +811,11 @@ global_connect
 check_placement
 
 # written before the extraction, which drops the router's patches: written after it, the run of record
-# lost them and its routing check found 15,624 Metal2 and 2,822 Metal3 minimum-area markers
+# lost them and its routing check found 15,624 Metal2 and 2,822 Metal3 minimum-area markers. The
+# ECO changes no constraint, so 5_route.sdc stays as the route stage wrote it. Written here, it took
+# the report floors of kf_electrical_violators (0.1 pF and 2.13 ns design-wide), and in run m1 a
+# setup session that read them back inserted 2,971 buffers where the one before had inserted 10.
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 kf_extract $::env(RESULTS_DIR)/5_4_eco_${mode}_after.spef
 summary after
