@@ -637,6 +637,17 @@ if { $mode in {shift hold} } {
   kf_delay_chain_nets 0
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   kf_delay_chain_nets 1
+  # Every buffer that repair_design adds here drives with a buf_8. Its new nets have no parasitics in
+  # this session, and it splits nets over the fanout limit of 8, antenna diodes counted, with buf_1
+  # cells: routed, in run m1 such a buf_1 drove bank 0 to 5's arbiter nand2 inputs over 1.25 mm at
+  # 2.57 ns of slew (409 fF), and another bank 4's A_DIN[9] at 0.857 ns against the macro's 0.595.
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $before inst [$inst getName]] && [regexp {^sg13g2_buf_[124]$} $master] } {
+      replace_cell [get_cells [$inst getName]] sg13g2_buf_8
+      say "eco $mode: [$inst getName] $master to sg13g2_buf_8"
+    }
+  }
   set near [kf_macro_inputs_near_limit]
   say "eco $mode: [llength $near] macro inputs within $::env(ECO_DRIVE_MARGIN)% of their slew limit"
   kf_buffer_remaining $block $near
