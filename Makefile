@@ -89,9 +89,10 @@ macro-pins:
 
 # timing ECO at the sign-off's parasitics: the egress pins of its input timed one corner at a time, hold
 # under the shift and then the functional constraints, then the functional repair and the routing, then the
-# hold repair and the setup guard on that routing's extraction; reads the routed and filled database and
-# writes 5_route.odb again, so it can be repeated. Its sessions run at six threads, the count of the run that its result
-# was measured on (x2e), since detailed routing depends on the thread count.
+# hold repair, the path buffers and the setup guard on that routing's extraction; reads the routed and
+# filled database and writes 5_route.odb again, so it can be repeated. Its sessions run at six threads,
+# the count of the run that its result was measured on (x2e), since detailed routing depends on the
+# thread count.
 .PHONY: eco
 ECO_ORFS := $(ORFS) NUM_CORES=6
 
@@ -169,9 +170,9 @@ unit-benches:
 	grep -q '^BENCH PASS' build/unit-pointer_interpreter.run
 
 # chip cases at the pins: a recentre soon after a realign on each side, and a reframe with unchanged
-# pointers on each side, the east one with an STS-3c group
-# (tb/kingfisher_cases_tb.sv, which also holds the capacity run of make egress-capacity). Pads and the clock multiplexer take their Liberty functions, the clock gate
-# and the macro their own models, as in the sign-off's bench. CHIP_CASES_RTL selects another RTL tree.
+# pointers on each side, the east one with an STS-3c group (tb/kingfisher_cases_tb.sv, which also
+# holds the capacity run of make egress-capacity). Pads and the clock multiplexer take their Liberty
+# functions, the clock gate and the macro their own models, as in the sign-off's bench. CHIP_CASES_RTL selects another RTL tree.
 CHIP_CASES_RTL ?= rtl
 CHIP_CASES_OUT ?= build/chip-cases
 CHIP_CASES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref

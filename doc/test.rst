@@ -435,8 +435,11 @@ These are open, and each needs a better test.
   corrupt them.
 - The ECO's setup guard judges hold through the cells that it changes under the functional constraints
   alone, at the slow and fast corners. Shift and mbist hold, and the typical corner, are left to the
-  sign-off (run of record at 8b44aaa: shift +0.049 ns at fast). It only resizes cells and makes no
-  buffer.
+  sign-off (run of record at 8b44aaa: shift +0.049 ns at fast). It only resizes cells. The path
+  buffers that the setup session puts ahead of it, one at the driver of each stage over 0.6 ns of
+  slew on a path under the guard, have no hold check of their own; the session's hold repair follows
+  them, and the sign-off judges the rest. The estimates that both read after a split net have no
+  parasitics for its driver side (wire-load model), so only the routed extraction is judged.
 - The hold repair at the clock tree gives the registers a margin of 0.09 ns, set from the residue
   measured on one run (record *Clock gating: runs g1 to g3*). The macro inputs and BIST pins keep
   0.2 ns, which no measured residue sets, because they gained hold from the tree stage to the routed

@@ -14,7 +14,14 @@ state except the NDF count, too-soon adjustment patterns count as new pointers, 
 holds O to the active pointer at position 0, and a recentre whose J1 byte predates the realign sends
 path AIS for a frame first. The egress capacity was measured for the first time and falls short of
 the bound (0.79 against 0.99, listed in signoff/pending). A read queue that met it was taken out
-again for its area (3df2d1a, reverted in 65b6a14). Run m1 lays out 65b6a14.
+again for its area (3df2d1a, reverted in 65b6a14). Run m1 lays out 65b6a14. Its ECO's setup
+session took six attempts and three flow mends: hold repair on that session's extraction (03b68ad),
+buffers at the small cells that drive long wires on the paths under its guard, with 5_route.sdc left
+as the route stage wrote it (83af7d8, 241f125), and buf_8 cells for the buffers that its
+repair_design adds (311086e). The build at 241f125 met setup and hold at sign-off but failed its
+electrical check on three of those buffers. At 311086e the setup session ended with setup +0.338 ns
+and hold +0.048 ns (the flow's figures); its build and sign-off were not finished when this was
+written.
 
 Release 1.2
 ===========

@@ -375,14 +375,15 @@ tree and routing exist. Cell area excludes filler cells.
      - router 0; DRC 0 (863 rules)
      - 1,064,095 placed (52.89%); 1,220,434 at the end
    * - m1 (pointer mends)
-     - 65b6a14 (RTL f9854f6, mends of release 1.2's RTL)
-     - ECO (setup session), build going on at 16:50; not signed off
-     - -0.788 (routed, before the ECO); -0.436 after the ECO's functional session
-     - -1.668 (routed, before the ECO)
-     - -0.101 (routed, before the ECO, fast); -0.066 after the ECO's functional session
-     - 0 (global route)
-     - router 0
-     - 1,082,847 placed (53.82%)
+     - 65b6a14 (RTL f9854f6, mends of release 1.2's RTL) to the ECO's functional session; its setup
+       session at 241f125
+     - GDS, sign-off of 1335d92 (SIGNOFF_BUILT=1): SIGNOFF FAIL (electrical), 29 checks passed
+     - +0.261 (sign-off)
+     - 0
+     - +0.047 (shift at fast); +0.054 func and mbist at fast (sign-off)
+     - 0
+     - router 0; DRC 0
+     - 1,082,847 placed (53.82%); 1,240,244 at the end
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of

@@ -9,24 +9,40 @@ scan, in a 69-pad ring on a 2,580 um die.
 
 ## Status
 
-**The RTL on main is not signed off.** Since release 1.2 it mends four faults of pointer processing
-(commits f7f01b9, 25fdbe0 and f9854f6; record *Pointer processing mends: run m1*). Counts restart on a
-change of state except the NDF count, three equal too-soon adjustment patterns are accepted as a new
-pointer, the store writer holds O to the pointer at every position 0 and realigns a path whose O has
-drifted (a reframe with unchanged pointers), and a recentre whose J1 byte was written before the
-realign sends path AIS for a frame first. Their tests run in CI (`make unit-benches`, `make
-chip-cases`). Run m1, a clean clone of 65b6a14 from 13:10, lays that RTL out: placement at 53.82% of
-the free core area, +0.174 ns of setup at slow after the tree, +0.201 ns at global route, and the
-ECO's shift, hold and functional sessions done (after the functional one, setup -0.436 ns at slow on
-2 endpoints and hold -0.066 ns at fast on 2, the flow's figures); its setup session was running at
-16:50. Its sign-off has not been run, so the figures below are still release 1.2's, except the capacity row,
-which is measured on the current RTL.
+**The RTL on main is not signed off.** Since release 1.2 it mends four faults of
+pointer processing (commits f7f01b9, 25fdbe0 and f9854f6; record *Pointer processing mends: run
+m1*). Counts restart on a change of state except the NDF count, three equal too-soon adjustment
+patterns are accepted as a new pointer, the store writer holds O to the pointer at every position 0
+and realigns a path whose O has drifted (a reframe with unchanged pointers), and a recentre whose J1
+byte was written before the realign sends path AIS for a frame first. Their tests run in CI (`make
+unit-benches`, `make chip-cases`).
+
+Run m1 lays that RTL out. A clean clone of 65b6a14 ran synthesis to the ECO's functional session
+from 13:10 with the flow of release 1.2. The ECO's setup session then ran again with the flow of
+241f125, which repairs hold on that session's extraction, buffers the small cells that drive long
+wires on the paths under its guard, and leaves 5_route.sdc as the route stage wrote it (the fifth
+of six attempts, in the record). The final database, GDS and hand-off views followed at 21:05. The
+stages ahead of the setup session have the same inputs at 241f125 and were not run again there.
+`SIGNOFF_RECORD=1 SIGNOFF_BUILT=1 make signoff` then judged that build at 1335d92, which adds its
+hand-off views. It gave **SIGNOFF FAIL**, with 29 checks passed and one failed, the electrical check:
+ten pins over their slew limit and two over their load limit at the slow corner (bank 4's A_DIN[9]
+at 0.857 ns against 0.595, and a buf_1 at 408.6 fF against 300), all on nets that the setup session's
+repair_design had split with buf_1 cells. The rest of that run: setup +0.261 ns at slow, hold
++0.054 ns at fast in func and mbist and +0.047 ns in shift, DRC 0, LVS 25 of 25, IR drop 0.872%,
+power 120.49 mW at the workload and core power 76.41 mW (goal at most 90), coverage 99.85% of lines
+and 98.89% of branches, mutants 30 of 30 and 20 of 20. All twelve own checks passed (floorplan, routed layers, scan chains and shift, correlation with 0 of 20 endpoints outside the allowance, macro pins, RAM test, reset, BIST power with IR drop 2.108% VDD and 0.892% VSS at 106.0 mW, power groups, views and hand-off). Commit 311086e
+makes every buffer that the setup session's repair_design adds a buf_8; a sixth setup session at
+311086e, from the same functional session's database, started at 21:18 and ended at 22:31 with
+setup +0.338 ns at slow and hold +0.048 ns at fast (the flow's figures). Its final database, views
+and sign-off had not finished when this was written. The figures below are still release 1.2's,
+except the capacity row, which is measured on the current RTL. Run m1 is a new layout and not an ECO
+on release 1.2's database, so no earlier ECO script or metal change is left out of it.
 
 The last signed-off release is **release 1.2, commit 2f9b8d1**. A clean `SIGNOFF_RECORD=1 make
 signoff` of commit bb0a849, started on an idle machine at 20:01, gave **SIGNOFF PASS** with 30 checks
 passed, and all 12 own checks passed. `signoff run signoff/kingfisher.toml --release` on that build gave
 **SIGNOFF PASS** with 31 checks passed, the record check included. Commit 2f9b8d1 adds only that run's
-runs/signoff.csv to bb0a849. The figures below come from that run (record *Release 1.2*). Release 1.1
+runs/signoff.csv to bb0a849. Its figures are in the record *Release 1.2* and the release notes below. Release 1.1
 (commit e880681) stays buildable from its own commit: a clean clone of it ran ``make synth place cts
 route`` without error (23:56 to 00:41, after the release 1.2 runs); its ECO and later stages were not
 run again.
@@ -116,6 +132,10 @@ Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 Details are in runs/history.rst (*Open items in detail*), doc/test.rst (*Known gaps in verification*),
 the specification's *Line rate* and the records named.
 
+- Run m1 is not signed off. Its build at 241f125 failed the sign-off's electrical check on three
+  buf_1 cells that the ECO's setup session added for fanout (record *Pointer processing mends: run
+  m1*). The mend, 311086e, was in its first layout run at landing; that build, its hand-off views and
+  its sign-off are next.
 - Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.79 of
   a byte per core cycle on the case bench's two maps and restart at 0.80, against at least 0.99; the
   ingress ports carry 1.0. A lane asks a bank for a word at most once in three cycles, and its slots
@@ -193,7 +213,8 @@ placement, and `make ram-test` in `make signoff` runs the second.
 
 `make handoff` builds the views of the final database into build/handoff/ and needs that database's
 sign-off report. The tables, the LEF and the timing models are committed in handoff/ and held equal to
-the built ones by the sign-off's rebuilt check. `make check-views` holds the LEF to the pad list, the
+the built ones by the sign-off's rebuilt check. Those in handoff/ now come from run m1's build at
+241f125 (commit 1335d92), whose sign-off failed its electrical check; release 1.2's are at 2f9b8d1. `make check-views` holds the LEF to the pad list, the
 models' pins to the chip's ports and their named arcs to the sign-off's timing, and reads the netlist
 with each SPEF. doc/integration.rst describes each view and its check.
 
