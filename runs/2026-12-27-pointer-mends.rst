@@ -270,8 +270,11 @@ each buffer that repair_design adds in the setup session a buf_8. A sixth attemp
 session, at 311086e in a copy of the clone from 5_5_eco.odb and the route stage's SDC, started at
 21:18 beside the sign-off. Its router cleared its last marker at its 21st pass (about 22:20), and
 the session ended at 22:31 with ``eco setup after: setup slow 0.338 ns (0 endpoints), hold fast
-0.048 ns (0 endpoints), hold slow 0.215 ns (0 endpoints)``. Its final database, GDS, hand-off views
-and sign-off had not finished when this was written.
+0.048 ns (0 endpoints), hold slow 0.215 ns (0 endpoints)``. The sign-off command's electrical
+check alone (``signoff run --only electrical``, its own output folder) on that build's final
+database, at 22:41, passed 25 of 28 items and failed on one pin in each mode at the slow corner:
+bank 0's arbiter buffer place29934/X at 302.4 fF against 300. The slew misses are gone. The GDS,
+hand-off views and the full sign-off of that build had not finished when this was written.
 
 A probe that read the same SPEF as a running session rewrote the scaled copy that the session was
 reading (kf_read_spef writes it beside its input), and an earlier run of attempt 1 stopped on a

@@ -33,8 +33,9 @@ power 120.49 mW at the workload and core power 76.41 mW (goal at most 90), cover
 and 98.89% of branches, mutants 30 of 30 and 20 of 20. All twelve own checks passed (floorplan, routed layers, scan chains and shift, correlation with 0 of 20 endpoints outside the allowance, macro pins, RAM test, reset, BIST power with IR drop 2.108% VDD and 0.892% VSS at 106.0 mW, power groups, views and hand-off). Commit 311086e
 makes every buffer that the setup session's repair_design adds a buf_8; a sixth setup session at
 311086e, from the same functional session's database, started at 21:18 and ended at 22:31 with
-setup +0.338 ns at slow and hold +0.048 ns at fast (the flow's figures). Its final database, views
-and sign-off had not finished when this was written. The figures below are still release 1.2's,
+setup +0.338 ns at slow and hold +0.048 ns at fast (the flow's figures). The sign-off's electrical
+check alone, on its final database, still failed on one pin (bank 0's arbiter buffer place29934/X at
+302.4 fF against 300 at slow); its full sign-off had not been run when this was written. The figures below are still release 1.2's,
 except the capacity row, which is measured on the current RTL. Run m1 is a new layout and not an ECO
 on release 1.2's database, so no earlier ECO script or metal change is left out of it.
 
@@ -134,8 +135,9 @@ the specification's *Line rate* and the records named.
 
 - Run m1 is not signed off. Its build at 241f125 failed the sign-off's electrical check on three
   buf_1 cells that the ECO's setup session added for fanout (record *Pointer processing mends: run
-  m1*). The mend, 311086e, was in its first layout run at landing; that build, its hand-off views and
-  its sign-off are next.
+  m1*). The build with the mend, 311086e, passes setup and hold by the flow's figures, and the
+  sign-off's electrical check alone fails on one pin there (place29934/X at 302.4 fF against 300);
+  its full sign-off was not run.
 - Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.79 of
   a byte per core cycle on the case bench's two maps and restart at 0.80, against at least 0.99; the
   ingress ports carry 1.0. A lane asks a bank for a word at most once in three cycles, and its slots
