@@ -174,6 +174,7 @@ unit-benches:
 # holds the capacity run of make egress-capacity). Pads and the clock multiplexer take their Liberty
 # functions, the clock gate and the macro their own models, as in the sign-off's bench. CHIP_CASES_RTL selects another RTL tree.
 CHIP_CASES_RTL ?= rtl
+CHIP_CASES_TB ?= tb/kingfisher_cases_tb.sv
 CHIP_CASES_OUT ?= build/chip-cases
 CHIP_CASES_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CHIP_CASES_FILES = $(patsubst rtl/%,$(CHIP_CASES_RTL)/%,$(shell python3 -c \
@@ -190,13 +191,14 @@ chip-cases:
 	verilator $(CHIP_CASES_FLAGS) --Mdir $(CHIP_CASES_OUT)/obj --top-module kingfisher_cases_tb \
 		-MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_GLOBAL=-O1 \
 		$(CHIP_CASES_OUT)/cells.v tests/cases/clock_gate_cells.v tb/kingfisher_tb_pkg.sv tb/sram_model.sv \
-		$(CHIP_CASES_FILES) tb/kingfisher_cases_tb.sv -o bench > $(CHIP_CASES_OUT)/build.log 2>&1
-	for test in recentre reframe; do \
+		$(CHIP_CASES_FILES) $(CHIP_CASES_TB) -o bench > $(CHIP_CASES_OUT)/build.log 2>&1
+	for test in recentre reframe broadcast; do \
 		$(CHIP_CASES_OUT)/obj/bench +test=$$test > $(CHIP_CASES_OUT)/$$test.run 2>&1; \
 		tail -3 $(CHIP_CASES_OUT)/$$test.run; \
 	done
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/recentre.run
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/reframe.run
+	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/broadcast.run
 
 # egress capacity: the case bench's capacity run at 0.99 of a byte per core cycle, and, while the egress
 # falls short, at the figure that signoff/pending gives and 0.01 above it (scripts/egress_capacity.py)

@@ -128,13 +128,15 @@ module egress_sequencer (
   assign consume_last = consume & (read_address[1:0] == 2'd3);
 
   // a bank whose request register is taken, or that got this lane's request last cycle, is busy
+  // a fetch that meets a busy bank in TOH columns 0 and 1, which need no word, waits for the slot's
+  // next visit and lets the walk go on; column 2 is the last visit before the slot needs the word
   assign want_request = reading & ~slot_pending & (slot_fetch | consume_last);
   assign bank_busy = rd_full[bank] | rd_valid[bank];
-  assign blocked = want_request & bank_busy;
+  assign blocked = want_request & bank_busy & ~(at_column0 | at_column1);
 
   assign flow = ~(s2_valid & fifo_full);
   assign advance = started & ~restart & ~clear & flow & ~waiting & ~blocked;
-  assign issue = advance & want_request;
+  assign issue = advance & want_request & ~bank_busy;
 
   assign step = advance;
   assign step_last = at_last;

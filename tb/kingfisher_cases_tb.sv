@@ -115,6 +115,7 @@ module kingfisher_cases_tb;
   localparam int ACT_INC = 1;
   localparam int ACT_DEC = 2;
   localparam int ACT_NDF = 3;
+  localparam int ACT_NEW = 4;
 
   bit         line_on [2];
   int         in_index [2];
@@ -135,6 +136,7 @@ module kingfisher_cases_tb;
   int         ndf_spe [24];
   int         sent_inc [24];
   int         sent_dec [24];
+  int         new_sent [24];
   int         fresh_spe = 1000;
   logic [3:0] line_concat [2];
 
@@ -178,6 +180,7 @@ module kingfisher_cases_tb;
         await_spe[slot] = number;
         await_ndf[slot] = 1'b0;
         await_ais[slot] = 0;
+        await_late[slot] = 0;
       end
     end
   endfunction
@@ -196,10 +199,21 @@ module kingfisher_cases_tb;
     return value;
   endfunction
 
+  // the action's pointer takes effect from row 3 of this frame, with fresh SPE numbers
+  function automatic void realign(int path);
+    pointer[path] = action_pointer[path];
+    offset[path] = spe_mod(-pointer[path]);
+    spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
+    ndf_spe[path] = fresh_spe;
+    await_j1(path, fresh_spe);
+    fresh_spe += 100;
+  endfunction
+
   function automatic logic [7:0] pointer_h1(int path);
     logic [3:0] flag;
     logic [9:0] value;
     int         master;
+    bit         keep;
 
     // a member repeats its master's pointer action of this frame, whose H1 came first
     master = line_master(path);
@@ -214,6 +228,7 @@ module kingfisher_cases_tb;
     flag = 4'b0110;
     value = 10'(pointer[path]);
     just[path] = 0;
+    keep = 1'b0;
     case (action[path])
       ACT_INC: begin
         value = 10'(pointer[path]) ^ I_BITS;
@@ -229,17 +244,25 @@ module kingfisher_cases_tb;
       end
       ACT_NDF: begin
         flag = 4'b1001;
-        pointer[path] = action_pointer[path];
-        value = 10'(pointer[path]);
-        offset[path] = spe_mod(-pointer[path]);
-        spe[path] = offset[path] == 0 ? fresh_spe : fresh_spe - 1;
-        ndf_spe[path] = fresh_spe;
-        await_j1(path, fresh_spe);
-        fresh_spe += 100;
+        value = 10'(action_pointer[path]);
+        realign(path);
+      end
+
+      // a new pointer sent plainly in three frames is taken at the third, whose row 3 starts the new alignment
+      ACT_NEW: begin
+        value = 10'(action_pointer[path]);
+        new_sent[path]++;
+        keep = new_sent[path] < 3;
+        if (!keep) begin
+          new_sent[path] = 0;
+          realign(path);
+        end
       end
       default: ;
     endcase
-    action[path] = ACT_NONE;
+    if (!keep) begin
+      action[path] = ACT_NONE;
+    end
     if (master >= 0) begin
       h2_next[path] = 8'hFF;
       return 8'h93;
@@ -369,6 +392,7 @@ module kingfisher_cases_tb;
   int         await_spe [24];
   bit         await_ndf [24];
   int         await_ais [24];
+  int         await_late [24];
   int         first_j1_good [24];
 
   int         pend_count [24];
@@ -501,6 +525,12 @@ module kingfisher_cases_tb;
     if (eg_just[slot] == 1 && position == 0) begin
       return;
     end
+
+    // from its source's realign to its own NDF a slot sends, under its old pointer, the bytes stored at the old
+    // positions, which from the realign on belong to no SPE that its pointer started, so none of them is judged
+    if (await_spe[slot] >= 0 && !await_ndf[slot]) begin
+      return;
+    end
     spe_offset = spe_mod(position - eg_pointer[slot]);
 
     // J1: the SPE number follows on from the last J1, or after NDF it is the ingress SPE whose J1 was sent last
@@ -508,6 +538,9 @@ module kingfisher_cases_tb;
       number = continued[slot] ? current_spe[slot] + 1 : last_j1[source[slot]];
       if (await_spe[slot] >= 0 && await_ndf[slot]) begin
         logic [7:0] expected;
+        if (number > await_spe[slot] && number <= await_spe[slot] + await_late[slot]) begin
+          await_spe[slot] = number;
+        end
         expected = spe_byte_value(source[slot], await_spe[slot], 0);
         if (data != expected || number != await_spe[slot]) begin
           fail($sformatf("egress slot %0d: first J1 after its NDF (pointer %0d, %0d path AIS frames) is %0h, expected %0h, the J1 of SPE %0d, the first after the ingress NDF or realign (the bench dates this J1 to SPE %0d)",
@@ -828,6 +861,17 @@ module kingfisher_cases_tb;
     end
   endtask
 
+  // three equal new pointers without NDF on a path, from the frame after the next west frame start
+  task automatic send_new(input int path, input int value);
+    wait_line_row(path / 12, 1);
+    action_pointer[path] = value;
+    new_sent[path] = 0;
+    action[path] = ACT_NEW;
+    while (action[path] != ACT_NONE) begin
+      #(1000.0);
+    end
+  endtask
+
   function automatic int decision_offset(int egress_pointer);
     return egress_pointer <= 128 ? 128 - egress_pointer : 911 - egress_pointer;
   endfunction
@@ -1045,6 +1089,127 @@ module kingfisher_cases_tb;
     reframe(1, 4, 80);
   endtask
 
+  // one path on many slots at the rated clocks: the slots that path 19 (east slot 7, bank 1) feeds all recentre in
+  // the egress frame after each realign of it, NDF and three equal new pointers in turn, at pointers that move the
+  // recentre's word through the columns; every byte is judged and no lane may restart
+  localparam int BROADCAST = 19;
+
+  task automatic broadcast_events(input string what, input logic [23:0] fed, input int events);
+    // each plain new pointer has no majority of inverted I or D bits against the pointer before it, which would make
+    // it an increment or decrement
+    int targets [8] = '{750, 42, 401, 241, 689, 97, 540, 340};
+    int ndf_before [24];
+    logic [31:0] value;
+    for (int index = 0; index < events; index++) begin
+      int  target;
+      bit  plain;
+      string kind_text;
+      target = targets[index % 8];
+      plain = index % 2 == 1;
+      kind_text = plain ? "three equal new pointers" : "NDF";
+      for (int slot = 0; slot < 24; slot++) begin
+        ndf_before[slot] = ndf_seen[slot];
+      end
+      write_reg(REG_EVENT_LATCH, 32'h1F);
+      set_allow(fed, 1'b1);
+      if (plain) begin
+        if ($countones((10'(pointer[BROADCAST]) ^ 10'(target)) & I_BITS) >= 3
+            || $countones((10'(pointer[BROADCAST]) ^ 10'(target)) & D_BITS) >= 3) begin
+          fail($sformatf("bench error: new pointer %0d is an adjustment pattern against %0d", target,
+                         pointer[BROADCAST]));
+        end
+        send_new(BROADCAST, target);
+      end else begin
+        send_ndf(BROADCAST, target);
+      end
+      expect_ingress_pointer(BROADCAST, target);
+
+      // a slot that decides more than 128 bytes after the new J1 was stored starts at the next SPE's J1
+      for (int slot = 0; slot < 24; slot++) begin
+        if (fed[slot]) begin
+          await_late[slot] = 1;
+        end
+      end
+      wait_lane_frames(0, 3);
+      for (int slot = 0; slot < 24; slot++) begin
+        if (fed[slot] && ndf_seen[slot] == ndf_before[slot]) begin
+          fail($sformatf("%s, %s to %0d: egress slot %0d sent no NDF within 3 frames", what, kind_text, target, slot));
+        end
+        if (fed[slot] && await_spe[slot] >= 0) begin
+          fail($sformatf("%s, %s to %0d: egress slot %0d showed no J1 after its NDF", what, kind_text, target, slot));
+          await_spe[slot] = -1;
+        end
+      end
+      read_reg(REG_EVENT_LATCH, value);
+      if (value[3:2] != 2'b00) begin
+        fail($sformatf("%s, %s to %0d: EVENT_LATCH %h, egress lane restart", what, kind_text, target, value[4:0]));
+      end else begin
+        note($sformatf("%s, %s to %0d: every fed slot recentred, no lane restart", what, kind_text, target));
+      end
+      set_allow(fed, 1'b0);
+      wait_lane_frames(0, 1);
+    end
+  endtask
+
+  // after a map switch, or a deliberate restart of both lanes (sys_fp moved) whose own EVENT_LATCH bits are
+  // cleared a frame later, the slots that then all recentre together must not restart a lane; the bench takes a
+  // switched slot's path from its first frame with a pointer, so the frames of the switch itself go unjudged
+  task automatic broadcast_after(input string what, input logic [23:0] fed, input bit restarted);
+    logic [31:0] value;
+    if (restarted) begin
+      wait_lane_frames(0, 1);
+      write_reg(REG_EVENT_LATCH, 32'h1F);
+    end
+    wait_lane_frames(0, 3);
+    read_reg(REG_EVENT_LATCH, value);
+    if (value[3:2] != 2'b00) begin
+      fail($sformatf("%s: EVENT_LATCH %h, egress lane restart in the frames after", what, value[4:0]));
+    end
+    settle(what, fed, 4);
+  endtask
+
+  task automatic run_broadcast();
+    int lane_only [24];
+    int everywhere [24];
+    note($sformatf("broadcast: path %0d on every slot of lane 0, then on all 24 slots, core period %0.4f ns",
+                   BROADCAST, 2.0 * core_half));
+    for (int path = 0; path < 24; path++) begin
+      pointer[path] = (path * 131 + 50) % SPE_BYTES;
+    end
+    for (int slot = 0; slot < 24; slot++) begin
+      lane_only[slot] = slot < 12 ? BROADCAST : slot - 12;
+      everywhere[slot] = BROADCAST;
+    end
+
+    // the 12 slots of lane 0 on the path, lane 1's slots on the west paths
+    source = lane_only;
+    bring_up(344);
+    set_armed(24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b0);
+    broadcast_events("lane 0 on one path", 24'h000FFF, 8);
+
+    // a map switch puts every slot on the path, and lane 1's slots recentre together
+    write_reg(REG_EVENT_LATCH, 32'h1F);
+    set_armed(24'hFFFFFF, 1'b0);
+    set_allow(24'hFFFFFF, 1'b1);
+    program_map(everywhere);
+    broadcast_after("map switch to one path on all 24 slots", 24'hFFFFFF, 1'b0);
+    set_armed(24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b0);
+    broadcast_events("all 24 slots on one path", 24'hFFFFFF, 8);
+
+    // sys_fp moved: both lanes restart on purpose and every slot recentres together
+    set_allow(24'hFFFFFF, 1'b1);
+    fp_moved = 1'b0;
+    fp_target = 5000;
+    while (!fp_moved) begin
+      #(1000.0);
+    end
+    broadcast_after("sys_fp moved with all 24 slots on one path", 24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b0);
+    broadcast_events("all 24 slots on one path after the restart", 24'hFFFFFF, 8);
+  endtask
+
   // egress capacity: both lanes measured over whole frames with every slot judged at its pointer
   task automatic measure_lanes(input string what, input int frames);
     logic [31:0] value;
@@ -1206,6 +1371,7 @@ module kingfisher_cases_tb;
       ndf_spe[path] = -1;
       sent_inc[path] = 0;
       sent_dec[path] = 0;
+      new_sent[path] = 0;
       forget(path);
       eg_pointer[path] = 0;
       eg_just[path] = 0;
@@ -1221,6 +1387,7 @@ module kingfisher_cases_tb;
       bytes_bad[path] = 0;
       bad_printed[path] = 0;
       await_spe[path] = -1;
+      await_late[path] = 0;
       await_ndf[path] = 1'b0;
       await_ais[path] = 0;
       first_j1_good[path] = 0;
@@ -1230,7 +1397,7 @@ module kingfisher_cases_tb;
     spi_cs_n = 1'b1;
     fork
       begin
-        #(12.0e6);
+        #(test_name == "broadcast" ? 40.0e6 : 12.0e6);
         fail($sformatf("watchdog: test %s still running", test_name));
         $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
         $finish;
@@ -1240,7 +1407,9 @@ module kingfisher_cases_tb;
       "recentre": run_recentre();
       "reframe": run_reframe();
       "capacity": run_capacity();
-      default: fail($sformatf("unknown test '%s', use +test=recentre, +test=reframe or +test=capacity", test_name));
+      "broadcast": run_broadcast();
+      default: fail($sformatf("unknown test '%s', use +test=recentre, +test=reframe, +test=broadcast or +test=capacity",
+                              test_name));
     endcase
     begin
       longint total;
