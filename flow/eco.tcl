@@ -271,9 +271,10 @@ proc kf_buffer_remaining { block { extra {} } { prefix eco_drive } { violators 1
     set names [concat [kf_electrical_violators] $extra]
   }
   foreach name [lsort -unique $names] {
-    # a macro input from the extra list keeps its antenna diode (flow/macro_diodes.tcl) on the macro's
-    # side of the buffer; the violators' nets keep the rule of the hold session
-    set near [expr {$name in $extra}]
+    # an antenna diode stays on the load side of the buffer, next to the gate that it protects (a
+    # macro input's from flow/macro_diodes.tcl, or the router's). Run m1's setup session skipped bank
+    # 0's arbiter place29934/X (a buf_1 at 306 fF against 300 on its extraction) for its diode, and
+    # the sign-off read 302.4 fF there.
     set pin [get_pins -quiet $name]
     if { $pin == "" } {
       set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
@@ -298,7 +299,7 @@ proc kf_buffer_remaining { block { extra {} } { prefix eco_drive } { violators 1
     foreach iterm [$db_net getITerms] {
       set master [[$iterm getInst] getMaster]
       set type [$master getType]
-      if { $type != "CORE" && $type != "BLOCK" && !($near && $type == "CORE_ANTENNACELL") } {
+      if { $type != "CORE" && $type != "BLOCK" && $type != "CORE_ANTENNACELL" } {
         set standard 0
       }
       if { [$iterm isOutputSignal] } {
@@ -307,8 +308,8 @@ proc kf_buffer_remaining { block { extra {} } { prefix eco_drive } { violators 1
     }
     if { $standard && $driver != "" } {
       dict set nets [$db_net getName] $driver
-    } elseif { $near } {
-      utl::warn FLW 956 "macro input $name gets no buffer: its net has a cell other than a standard cell or a diode"
+    } else {
+      utl::warn FLW 956 "$name gets no buffer: its net has no driver or a cell other than a standard cell, a macro or a diode"
     }
   }
   set count 0
