@@ -455,11 +455,20 @@ Requests go to the bank of the source path with the slot as tag, one request per
 and a slot has at most one request outstanding. The responses of the six banks are registered once
 at the lane before use.
 
-The sequencer stalls when the egress FIFO is full, when the target bank's ``rd_full`` is set, or
-when the byte to send needs a word that was requested and has not returned. It never waits for a
-word that was not requested. It then sends 0xFF for that byte and sets recentre pending, so the
-slot recentres with NDF at its next H1. A response with the error flag does the same. This keeps
-the lane running while the BIST owns a bank.
+The sequencer stalls when the egress FIFO is full, when the byte to send needs a word that was
+requested and has not returned, or when a slot must request a word from a busy bank. A bank is
+busy for a lane while the lane's last request to it is on its way (``rd_valid``) or waits in the
+bank's request register (``rd_full``), so a lane can ask one bank for a word once in three cycles.
+A request that falls due in TOH column 0 or 1, which needs no word, does not stall the walk when
+its bank is busy. It stays due and is tried again at the slot's next visit. Column 2 is the last
+visit before the slot needs the word at R, and there the walk stalls until the bank is free. After
+a recentre every slot of the lane wants its word at once, and when the slots share a bank (one path
+on many slots) their requests spread over the three TOH columns of row 3 instead of holding the H1
+column for three cycles a slot.
+
+The sequencer never waits for a word that was not requested. It then sends 0xFF for that byte and
+sets recentre pending, so the slot recentres with NDF at its next H1. A response with the error
+flag does the same. This keeps the lane running while the BIST owns a bank.
 
 The egress port counts the egress frame (0 to 9719) in the eg_clk domain from sys_fp. The FIFO
 entries are {epoch, frame_start, data}. The first byte of each frame leaves the output register a
@@ -903,7 +912,8 @@ A bank holds four paths. Each writes 783 bytes a frame (784 with a decrement), s
 words a frame, 1.57 million a second. With one slot per path a bank serves four slots, 0.045 reads
 per core cycle, and even with all 24 egress slots reading paths of one bank it sees 0.27 reads per
 cycle. Writes and reads use separate ports, and each has more than three times the capacity it
-needs. The east write buffer and the read deferral each cost one cycle at most.
+needs. The east write buffer and the read deferral each cost one cycle at most. A lane is limited
+by its own request spacing to a bank rather than by the bank (see `Egress frame and alignment`_).
 
 Line rate
 ---------
@@ -962,7 +972,10 @@ value of the SS bits. A chip bench of its own (``make chip-cases``) checks, at
 the pins, that the first J1 after an egress NDF that follows a realign is the J1 that the source
 carried, at four decision phases on the west and one on the east, and that after a reframe with
 unchanged pointers on either side every slot of that side carries its bytes at the pointer's offsets
-again within three frames, the east one with an STS-3c group among its paths.
+again within three frames, the east one with an STS-3c group among its paths. Its broadcast case
+puts one path on the 12 slots of one lane and then on all 24 slots, at the rated clocks, and
+realigns that path 24 times (NDF and three equal new pointers in turn, and after a map switch and
+a moved sys_fp). Every slot it feeds must recentre, every byte is judged, and no lane may restart.
 
 Utilization, the keep-out, pin sides, macro orientation, scan chain lengths and the scan shift
 simulation are measured by the project's own scripts. Flat timing needs no extra check because the

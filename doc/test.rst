@@ -412,6 +412,9 @@ These are open, and each needs a better test.
   east. Cuts in rows 0 to 3, other phases and groups on the west are not run. The reframe's check of
   the first J1 after each recentre holds only while the slot decides less than 128 path bytes after
   position 0, which both phases meet.
+- The case bench's broadcast case recentres many slots of a lane together after a realign of their
+  path, a map switch and a moved sys_fp. The same recentre after a BIST run or a soft reset is not
+  run there.
 - On a passing load the capacity run's figure is the egress clock's rate against the core clock, so it
   shows that the lanes kept up and not how much they could spare. Its STORE_LATCH check has not been
   seen to fail.
