@@ -201,7 +201,9 @@ chip-cases:
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/broadcast.run
 
 # egress capacity: the case bench's capacity run at 0.99 of a byte per core cycle, and, while the egress
-# falls short, at the figure that signoff/pending gives and 0.01 above it (scripts/egress_capacity.py)
+# falls short, at the figure that signoff/pending gives and 0.01 above it, the three loads side by side
+# (scripts/egress_capacity.py). Each run takes every map from reset through acquisition, NDF, a map
+# switch and a moved sys_fp, in about a minute and a half.
 .PHONY: egress-capacity
 
 egress-capacity:

@@ -921,18 +921,26 @@ Line rate
 A port carries 9,720 bytes per 125 us frame, 77.76 million bytes a second, which is 0.555 bytes
 per core cycle at 140 MHz. The capacity, at least 0.99 bytes per core cycle per port, is the lower
 of two figures. The bench measures the ingress ports with their line clocks at the core clock's
-period (1.0). The case bench measures the egress lanes with the line and egress clocks at a given
-fraction of the core clock's rate, under two maps in which each egress slot carries a path of its
-own: a shuffled one, and a crowded one in which runs of four slots carry the four paths of one bank.
+period (1.0). The case bench's capacity run measures the egress lanes with the line and egress
+clocks at a given fraction of the core clock's rate, the load. It takes eight maps from reset: one
+path on every slot (two paths in turn), the four paths of one bank on every slot, four crowded maps
+in which runs of four slots carry the four paths of one bank in different orders, and a shuffled
+map. In each map the paths are acquired, groups of the mapped paths take NDF in four different
+frames, the map is switched to another of its kind, and sys_fp is moved. A load is carried when no
+lane restarts except on the moved sys_fp, every byte is right, and every slot carries its path again
+after each of these events.
 
-The egress lanes fall short of the bound. A lane can ask a bank for a word only once in three
-cycles, because a bank counts as busy while the lane's request is on its way and while it waits in
-the bank's request buffer. The slots of a lane take their next word in the same SPE column, since
-recentring keeps their read addresses together, so slots that share a bank stall the walk. The
-lanes carry 0.79 of a byte per core cycle under both maps. At 0.80 the stalls of the crowded map
-empty the egress FIFO and the lane restarts. A four-entry request queue per lane in each bank removes the stalls, but it adds
-about 54,000 um2 of cells, which takes the placed utilization from 53.9% to 56.5%, outside the
-floorplan's 53 +- 1.
+The egress lanes fall short of the bound, and carry 0.68 of a byte per core cycle under every map
+of the run. Slots that recentre in one frame start their read addresses together, so the slots of
+a lane ask for their next words in the same SPE column, every fourth column. A lane asks one bank
+for a word at most once in three cycles (see `Egress frame and alignment`_), so when all 12 slots
+of a lane read one bank, as with one path or the four paths of one bank on every slot, the walk
+stalls for about 22 cycles in every 48 bytes. Above 0.68 the egress FIFO then runs empty in the
+frame of the recentre, and since a restart recentres every slot again, the lane keeps restarting.
+The crowded maps alone are carried at 0.72 and the shuffled map at 0.79. At the rated
+0.555 the lanes keep up under every map. A four-entry request queue per lane in each bank carried
+0.99 in an earlier run that measured settled frames only, but it adds about 54,000 um2 of cells,
+which takes the placed utilization from 53.9% to 56.5%, outside the floorplan's 53 +- 1.
 
 Verification
 ============
@@ -965,7 +973,7 @@ figures below.
      - at most 3,000
 
 Two further benches run in CI. The case bench's capacity run is described under `Line rate`_, and
-``make egress-capacity`` runs it at 0.99 and at the listed figure. A unit bench of the pointer interpreter (``make unit-benches``)
+``make egress-capacity`` runs it side by side at 0.99, at the listed figure and 0.01 above it. A unit bench of the pointer interpreter (``make unit-benches``)
 drives pointer words at its pins and checks the counts across changes of state, the new pointers
 that come as too-soon increment or decrement patterns, NDF enabled words with P above 782 and every
 value of the SS bits. A chip bench of its own (``make chip-cases``) checks, at

@@ -415,9 +415,11 @@ These are open, and each needs a better test.
 - The case bench's broadcast case recentres many slots of a lane together after a realign of their
   path, a map switch and a moved sys_fp. The same recentre after a BIST run or a soft reset is not
   run there.
-- On a passing load the capacity run's figure is the egress clock's rate against the core clock, so it
-  shows that the lanes kept up and not how much they could spare. Its STORE_LATCH check has not been
-  seen to fail.
+- The capacity run's verdict at a load depends on the phase of its events, and ``make
+  egress-capacity`` runs one phase (0). Phases 1 to 5 were run at 0.68 and phases 1 to 3 at 0.69 once,
+  outside CI. Its FIGURE lines are the egress clock's rate against the core clock over two settled
+  frames, so they show that the lanes kept up and not how much they could spare. The STORE_LATCH check
+  of those frames has not been seen to fail.
 
 - The scan shift simulation is two-state (Verilator). The four-state reset check covers the idle chip
   after reset, and not the outputs after configuration.

@@ -3,11 +3,13 @@
 Runs the capacity run of the case bench at a load of 0.99 bytes per core cycle, the specification's bound
 for the egress lanes. While they fall short, the pending list must hold a row 'egress-capacity' whose first
 figure is the highest load, in steps of 0.01, that they carry: the run must pass at that load and fail
-0.01 above it. Exit status 0 when the bound is met, or when the miss is listed with a true figure; 1 when
-not; 2 when the check cannot run.
+0.01 above it. The loads run side by side. A run passes when the bench passes every map that it announces,
+with one FIGURE line for each. Exit status 0 when the bound is met, or when the miss is listed with a true
+figure; 1 when not; 2 when the check cannot run.
 """
 
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -15,6 +17,7 @@ import sys
 
 BOUND = 0.99
 KEY = "egress-capacity"
+PARALLEL = 3
 
 
 class CannotRun(Exception):
@@ -41,8 +44,26 @@ def listed_figure(pending):
     return float(found.group(1))
 
 
+def verdict(lines, load, log):
+    """'passed' or 'failed' from the bench's lines, with the map lines and figures behind it."""
+    announced = [int(line.split()[1]) for line in lines if re.fullmatch(r"MAPS \d+", line)]
+    maps = [line for line in lines if line.startswith("MAP ")]
+    failed = [line for line in maps if not line.endswith(": passed")]
+    figures = [float(line.split()[2]) for line in lines if line.startswith("FIGURE egress_bytes_per_cycle ")]
+    if "BENCH PASS" in lines:
+        if len(announced) != 1 or announced[0] < 1:
+            raise CannotRun(f"capacity run at {load:.2f} passed without one MAPS line, see {log}")
+        if len(maps) != announced[0] or failed or len(figures) != announced[0]:
+            raise CannotRun(f"capacity run at {load:.2f} passed with {len(maps)} map lines ({len(failed)} not "
+                            f"passed) and {len(figures)} figures for {announced[0]} maps, see {log}")
+        return "passed", maps, figures
+    if any(line.startswith("BENCH FAIL") for line in lines):
+        return "failed", maps, figures
+    return None, maps, figures
+
+
 def run(bench, out, load):
-    """'passed' or 'failed' for the capacity run at this load, with the lower of its FIGURE lines."""
+    """The capacity run at this load: its verdict and the lines to show."""
     log = os.path.join(out, f"capacity_{load:.2f}.run")
     try:
         result = subprocess.run([bench, "+test=capacity", f"+load={load:.2f}"], capture_output=True, text=True,
@@ -51,18 +72,25 @@ def run(bench, out, load):
         raise CannotRun(f"capacity run at {load:.2f}: {error}")
     with open(log, "w") as handle:
         handle.write(result.stdout + result.stderr)
-    lines = result.stdout.splitlines()
-    figures = [float(line.split()[2]) for line in lines if line.startswith("FIGURE egress_bytes_per_cycle ")]
-    if "BENCH PASS" in lines and len(figures) == 2:
-        verdict = "passed"
-    elif any(line.startswith("BENCH FAIL") for line in lines):
-        verdict = "failed"
-    else:
+    outcome, maps, figures = verdict(result.stdout.splitlines(), load, log)
+    if outcome is None:
         raise CannotRun(f"capacity run at {load:.2f} gave no verdict (exit {result.returncode}), see {log}")
-    figure = min(figures) if figures else None
-    shown = "none" if figure is None else f"{figure:.5f}"
-    print(f"egress capacity run at {load:.2f}: {verdict}, lower lane figure {shown} ({log})")
-    return verdict
+    shown = "none" if not figures else f"{min(figures):.5f}"
+    passed = sum(1 for line in maps if line.endswith(": passed"))
+    report = [f"egress capacity run at {load:.2f}: {outcome}, {passed} of {len(maps)} maps passed, "
+              f"lowest lane figure {shown} ({log})"]
+    report += [f"  {line}" for line in maps if not line.endswith(": passed")]
+    return outcome, report
+
+
+def run_loads(bench, out, loads):
+    """The verdicts of the loads, run side by side, in the order given."""
+    with concurrent.futures.ThreadPoolExecutor(max_workers=PARALLEL) as pool:
+        futures = [pool.submit(run, bench, out, load) for load in loads]
+        results = [future.result() for future in futures]
+    for _, report in results:
+        print("\n".join(report))
+    return [outcome for outcome, _ in results]
 
 
 def main():
@@ -77,8 +105,11 @@ def main():
             raise CannotRun(f"no bench {args.bench}")
         os.makedirs(args.out, exist_ok=True)
         listed = listed_figure(args.pending)
-        at_bound = run(args.bench, args.out, BOUND)
-        if at_bound == "passed":
+        loads = [BOUND]
+        if listed is not None and listed < BOUND:
+            loads += [listed, round(listed + 0.01, 2)]
+        outcomes = run_loads(args.bench, args.out, loads)
+        if outcomes[0] == "passed":
             if listed is not None:
                 print(f"egress capacity: the lanes carry {BOUND}, so the row {KEY} must leave {args.pending}")
                 return 1
@@ -90,10 +121,10 @@ def main():
         if listed >= BOUND:
             print(f"egress capacity: the row {KEY} gives {listed:.2f}, not below {BOUND}")
             return 1
-        if run(args.bench, args.out, listed) != "passed":
+        if outcomes[1] != "passed":
             print(f"egress capacity: the lanes do not carry the listed {listed:.2f}")
             return 1
-        if run(args.bench, args.out, listed + 0.01) != "failed":
+        if outcomes[2] != "failed":
             print(f"egress capacity: the lanes carry {listed + 0.01:.2f}, above the listed {listed:.2f}")
             return 1
     except CannotRun as error:

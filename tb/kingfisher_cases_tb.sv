@@ -70,9 +70,14 @@ module kingfisher_cases_tb;
   string test_name = "";
   int    failures = 0;
   int    printed = 0;
+  int    failure_mark = 0;
+  string first_failure = "";
 
   function automatic void fail(string message);
     failures++;
+    if (failures == failure_mark + 1) begin
+      first_failure = $sformatf("%s (at %0.2f us)", message, $realtime / 1000.0);
+    end
     if (printed < 60) begin
       printed++;
       $display("BENCH FAIL: %s (at %0.2f us)", message, $realtime / 1000.0);
@@ -763,6 +768,15 @@ module kingfisher_cases_tb;
     #(real'(row * ROW_BYTES) * 12.8598);
   endtask
 
+  // sys_fp placed at a west line byte, from which both lanes restart
+  task automatic move_sys_fp(input int place);
+    fp_moved = 1'b0;
+    fp_target = place;
+    while (!fp_moved) begin
+      #(1000.0);
+    end
+  endtask
+
   // every slot of the mask valid with its last 200 SPE bytes right, within a number of frames
   task automatic settle(input string what, input logic [23:0] slots, input int frames);
     bit done;
@@ -905,11 +919,7 @@ module kingfisher_cases_tb;
       // egress frame placed against the west frame, every slot recentres after the restart
       if (trial > 0 && places[trial] != places[trial - 1]) begin
         set_allow(24'hFFFFFF, 1'b1);
-        fp_moved = 1'b0;
-        fp_target = places[trial];
-        while (!fp_moved) begin
-          #(1000.0);
-        end
+        move_sys_fp(places[trial]);
         wait_lane_frames(0, 3);
         settle($sformatf("trial %0d, sys_fp at west byte %0d", trial, places[trial]), 24'hFFFFFF, 4);
         set_allow(24'hFFFFFF, 1'b0);
@@ -1151,15 +1161,10 @@ module kingfisher_cases_tb;
     end
   endtask
 
-  // after a map switch, or a deliberate restart of both lanes (sys_fp moved) whose own EVENT_LATCH bits are
-  // cleared a frame later, the slots that then all recentre together must not restart a lane; the bench takes a
+  // after a map switch the slots that then all recentre together must not restart a lane; the bench takes a
   // switched slot's path from its first frame with a pointer, so the frames of the switch itself go unjudged
-  task automatic broadcast_after(input string what, input logic [23:0] fed, input bit restarted);
+  task automatic broadcast_after(input string what, input logic [23:0] fed);
     logic [31:0] value;
-    if (restarted) begin
-      wait_lane_frames(0, 1);
-      write_reg(REG_EVENT_LATCH, 32'h1F);
-    end
     wait_lane_frames(0, 3);
     read_reg(REG_EVENT_LATCH, value);
     if (value[3:2] != 2'b00) begin
@@ -1193,20 +1198,13 @@ module kingfisher_cases_tb;
     set_armed(24'hFFFFFF, 1'b0);
     set_allow(24'hFFFFFF, 1'b1);
     program_map(everywhere);
-    broadcast_after("map switch to one path on all 24 slots", 24'hFFFFFF, 1'b0);
+    broadcast_after("map switch to one path on all 24 slots", 24'hFFFFFF);
     set_armed(24'hFFFFFF, 1'b1);
     set_allow(24'hFFFFFF, 1'b0);
     broadcast_events("all 24 slots on one path", 24'hFFFFFF, 8);
 
     // sys_fp moved: both lanes restart on purpose and every slot recentres together
-    set_allow(24'hFFFFFF, 1'b1);
-    fp_moved = 1'b0;
-    fp_target = 5000;
-    while (!fp_moved) begin
-      #(1000.0);
-    end
-    broadcast_after("sys_fp moved with all 24 slots on one path", 24'hFFFFFF, 1'b1);
-    set_allow(24'hFFFFFF, 1'b0);
+    restart_lanes("sys_fp moved with all 24 slots on one path", 5000);
     broadcast_events("all 24 slots on one path after the restart", 24'hFFFFFF, 8);
   endtask
 
@@ -1282,46 +1280,304 @@ module kingfisher_cases_tb;
     end
   endtask
 
-  // line and egress bytes at the given load per core cycle, a shuffled map and then a crowded one
-  task automatic run_capacity();
-    int shuffled [24] = '{21, 2, 17, 7, 5, 10, 11, 18, 0, 12, 23, 15, 9, 4, 6, 13, 20, 3, 8, 14, 22, 16, 1, 19};
-    int crowded [24];
-    int frames;
+  // capacity run: each map is written right after reset, and in the measured frames its slots recentre after the
+  // paths are acquired, after NDF on groups of its paths, after a map switch and after sys_fp is moved; any lane
+  // restart but the one that a sys_fp placement causes, any wrong byte and any slot left unsettled fails the map
+  localparam int MAPS = 8;
+
+  int    phase = 0;
+  int    realign_steps = 4;
+  int    first_frame;
+  int    maps_run = 0;
+  int    maps_failed = 0;
+  string failed_step;
+
+  function automatic string map_text(int paths [24]);
     string text;
-    frames = 6;
-    if ($value$plusargs("frames=%d", frames)) begin
-    end
-
-    // runs of four slots on the four paths of one bank (bank = path mod 6)
-    for (int slot = 0; slot < 24; slot++) begin
-      crowded[slot] = slot / 4 + 6 * (slot % 4);
-    end
-    note($sformatf("capacity: core period %0.4f ns, line period 12.8598 ns, eg_clk period 12.86 ns, %0d frames a map",
-                   2.0 * core_half, frames));
-    for (int path = 0; path < 24; path++) begin
-      pointer[path] = (path * 131 + 50) % SPE_BYTES;
-    end
-
-    source = shuffled;
     text = "";
     for (int slot = 0; slot < 24; slot++) begin
-      text = {text, $sformatf(" %0d", source[slot])};
+      text = {text, $sformatf(" %0d", paths[slot])};
     end
-    note($sformatf("shuffled map, paths of slots 0 to 23:%s", text));
-    bring_up(344);
-    measure_lanes("shuffled map", frames);
+    return text;
+  endfunction
 
+  function automatic string group_text(int paths [$]);
+    string text;
+    text = "";
+    foreach (paths[i]) begin
+      if (i > 0) begin
+        text = {text, " "};
+      end
+      text = {text, $sformatf("%0d", paths[i])};
+    end
+    return text;
+  endfunction
+
+  function automatic logic [23:0] fed_slots(int paths [$]);
+    logic [23:0] fed;
+    fed = '0;
+    for (int slot = 0; slot < 24; slot++) begin
+      foreach (paths[i]) begin
+        if (source[slot] == paths[i]) begin
+          fed[slot] = 1'b1;
+        end
+      end
+    end
+    return fed;
+  endfunction
+
+  // only the bits that were read are cleared, so a restart after the read stays latched
+  task automatic check_restart(input string what);
+    logic [31:0] value;
+    read_reg(REG_EVENT_LATCH, value);
+    note($sformatf("%s: EVENT_LATCH %h", what, value[4:0]));
+    if (value[3:2] != 2'b00) begin
+      fail($sformatf("%s: EVENT_LATCH %h, egress lane restart", what, value[4:0]));
+    end
+    if (value[4:0] != 5'h0) begin
+      write_reg(REG_EVENT_LATCH, {27'd0, value[4:0]});
+    end
+  endtask
+
+  // the chip and the bench's line and lane state from reset, both lines off until the map is written
+  task automatic capacity_bring_up(input string what, input int paths [24], input int first_pulse);
+    logic [31:0] value;
+    set_armed(24'hFFFFFF, 1'b0);
+    line_on[0] = 1'b0;
+    line_on[1] = 1'b0;
+    fp_target = -1;
+    fp_count = 0;
+    macro_checking = 0;
+    #1000.0;
+    for (int port = 0; port < 2; port++) begin
+      in_index[port] = 0;
+      cut_index[port] = -1;
+      eg_index[port] = -1;
+      resync[port] = 1'b1;
+    end
+    for (int path = 0; path < 24; path++) begin
+      action[path] = ACT_NONE;
+      new_sent[path] = 0;
+      await_spe[path] = -1;
+      await_late[path] = 0;
+      bad_printed[path] = 0;
+      restart_payload(path);
+    end
+    rst_n = 1'b0;
+    lane_break(0);
+    lane_break(1);
+    #1000.0;
+    rst_n = 1'b1;
+    #200.0;
+    macro_checking = 1;
+    set_armed(24'hFFFFFF, 1'b1);
+    set_allow(24'hFFFFFF, 1'b1);
+    program_map(paths);
+
+    // the first sys_fp restarts both lanes, whose latch bits are cleared a frame later
+    line_on[0] = 1'b1;
+    line_on[1] = 1'b1;
+    first_frame = in_frames[0] + 1;
+    move_sys_fp(first_pulse);
+    wait_lane_frames(0, 1);
+    write_reg(REG_EVENT_LATCH, 32'h1F);
+
+    // every path acquired, every slot recentred onto it
+    wait_lane_frames(0, 3);
+    settle(what, 24'hFFFFFF, 8);
+    check_restart(what);
+    read_reg(REG_LOP_STATUS, value);
+    if (value[23:0] != 24'h0) begin
+      fail($sformatf("%s: LOP_STATUS %h", what, value));
+    end
+    set_allow(24'hFFFFFF, 1'b0);
+  endtask
+
+  // NDF on a group of paths in one frame, each path to a pointer 200 to 700 bytes from its own; a path writes 783
+  // bytes a frame, so the byte of its store word at which its slots recentre moves by three a frame, and the NDF
+  // of step k goes out in a west frame k (mod 4) frames after the lines started
+  task automatic capacity_realign(input string name, input int paths [$], input int step);
+    int ndf_before [24];
+    int targets [$];
+    string what;
+    logic [23:0] fed;
+    fed = fed_slots(paths);
+    for (int slot = 0; slot < 24; slot++) begin
+      ndf_before[slot] = ndf_seen[slot];
+    end
+    set_allow(fed, 1'b1);
+    wait_line_row(0, 1);
+    while ((in_frames[0] - first_frame) % 4 != step % 4) begin
+      wait_line_row(0, 1);
+    end
+    foreach (paths[i]) begin
+      targets.push_back((pointer[paths[i]] + 200 + (97 * (i + step) + 53 * phase) % 500) % SPE_BYTES);
+      action_pointer[paths[i]] = targets[i];
+      action[paths[i]] = ACT_NDF;
+    end
+    failed_step = $sformatf("NDF %0d, paths %s to %s", step + 1, group_text(paths), group_text(targets));
+    what = $sformatf("%s, %s", name, failed_step);
+    foreach (paths[i]) begin
+      while (action[paths[i]] != ACT_NONE) begin
+        #(1000.0);
+      end
+    end
+    foreach (paths[i]) begin
+      expect_ingress_pointer(paths[i], targets[i]);
+    end
+
+    // a slot that decides more than 128 bytes after the new J1 was stored starts at the next SPE's J1
+    for (int slot = 0; slot < 24; slot++) begin
+      if (fed[slot]) begin
+        await_late[slot] = 1;
+      end
+    end
+    wait_lane_frames(0, 3);
+    for (int slot = 0; slot < 24; slot++) begin
+      if (fed[slot] && ndf_seen[slot] == ndf_before[slot]) begin
+        fail($sformatf("%s: egress slot %0d sent no NDF within 3 frames", what, slot));
+      end
+      if (fed[slot] && await_spe[slot] >= 0) begin
+        fail($sformatf("%s: egress slot %0d showed no J1 after its NDF", what, slot));
+        await_spe[slot] = -1;
+      end
+    end
+    settle(what, 24'hFFFFFF, 4);
+    check_restart(what);
+    set_allow(fed, 1'b0);
+  endtask
+
+  // a map switch: the bench cannot judge a slot from the commit to the first H1 after its lane switches, which
+  // is at the latest the H1 of the second lane frame that starts after the commit
+  task automatic capacity_switch(input string what, input int paths [24]);
     set_armed(24'hFFFFFF, 1'b0);
     set_allow(24'hFFFFFF, 1'b1);
-    text = "";
-    for (int slot = 0; slot < 24; slot++) begin
-      text = {text, $sformatf(" %0d", crowded[slot])};
-    end
-    note($sformatf("crowded map, paths of slots 0 to 23:%s", text));
-    program_map(crowded);
+    program_map(paths);
+    wait_lane_frames(0, 2);
+    #(real'(4 * ROW_BYTES) * 12.86);
+    set_armed(24'hFFFFFF, 1'b1);
+    wait_lane_frames(0, 1);
+    settle(what, 24'hFFFFFF, 4);
+    check_restart(what);
+    set_allow(24'hFFFFFF, 1'b0);
+  endtask
+
+  // sys_fp moved: both lanes restart on purpose, and their latch bits are cleared after the frame of the move
+  task automatic restart_lanes(input string what, input int place);
+    set_allow(24'hFFFFFF, 1'b1);
+    move_sys_fp(place);
+    wait_lane_frames(0, 1);
+    write_reg(REG_EVENT_LATCH, 32'h1F);
     wait_lane_frames(0, 3);
-    settle("crowded map", 24'hFFFFFF, 6);
-    measure_lanes("crowded map", frames);
+    settle(what, 24'hFFFFFF, 4);
+    check_restart(what);
+    set_allow(24'hFFFFFF, 1'b0);
+  endtask
+
+  task automatic capacity_map(input string name, input int first [24], input int second [24], input int groups [2][6],
+                              input int first_pulse, input int moved_pulse);
+    int place;
+    int moved;
+    failure_mark = failures;
+    first_failure = "";
+    printed = 0;
+    failed_step = "bring-up";
+    place = (first_pulse + 997 * phase) % FRAME_BYTES;
+    moved = (moved_pulse + 997 * phase) % FRAME_BYTES;
+    note($sformatf("map %s: slots 0 to 23 carry%s, switched to%s; sys_fp at west byte %0d, moved to %0d", name,
+                   map_text(first), map_text(second), place, moved));
+    for (int path = 0; path < 24; path++) begin
+      pointer[path] = (path * 131 + 50 + 61 * maps_run + 29 * phase) % SPE_BYTES;
+    end
+    capacity_bring_up($sformatf("%s, bring-up", name), first, place);
+
+    // a map ends at its first failing step, since a lane that restarts once mostly keeps restarting; the two
+    // groups take NDF in turn, a group ends at its first negative entry, and the bound is a variable so that the
+    // loop stays a loop
+    for (int step = 0; step < realign_steps && failures == failure_mark; step++) begin
+      int paths [$];
+      for (int i = 0; i < 6 && groups[step % 2][i] >= 0; i++) begin
+        paths.push_back(groups[step % 2][i]);
+      end
+      capacity_realign(name, paths, step);
+    end
+    if (failures == failure_mark) begin
+      failed_step = "map switch";
+      capacity_switch($sformatf("%s, map switch", name), second);
+    end
+    if (failures == failure_mark) begin
+      failed_step = "sys_fp moved";
+      restart_lanes($sformatf("%s, sys_fp moved", name), moved);
+    end
+    if (failures == failure_mark) begin
+      failed_step = "settled frames";
+      measure_lanes(name, 2);
+    end
+    maps_run++;
+    if (failures == failure_mark) begin
+      $display("MAP %s: passed", name);
+    end else begin
+      maps_failed++;
+      $display("MAP %s: failed at %s, %0d failures, the first: %s", name, failed_step,
+               failures - failure_mark, first_failure);
+    end
+  endtask
+
+  // one path on every slot, the four paths of one bank on every slot, runs of four slots on the paths of one
+  // bank in four orders, and a shuffled map, each switched to another map of its kind; the groups of paths take
+  // NDF together, the first of each crowded map being a whole run
+  task automatic run_capacity();
+    string names [MAPS] = '{"one path 19", "one path 0", "bank 1 on every slot", "crowded a", "crowded b",
+                            "crowded c", "crowded d", "shuffled"};
+    int maps [MAPS][24] = '{
+      '{24{19}},
+      '{24{0}},
+      '{1, 7, 13, 19, 1, 7, 13, 19, 1, 7, 13, 19, 1, 7, 13, 19, 1, 7, 13, 19, 1, 7, 13, 19},
+      '{0, 6, 12, 18, 1, 7, 13, 19, 2, 8, 14, 20, 3, 9, 15, 21, 4, 10, 16, 22, 5, 11, 17, 23},
+      '{13, 19, 7, 1, 14, 2, 8, 20, 18, 12, 6, 0, 21, 3, 15, 9, 17, 23, 5, 11, 4, 10, 16, 22},
+      '{23, 17, 11, 5, 22, 16, 10, 4, 21, 15, 9, 3, 20, 14, 8, 2, 19, 13, 7, 1, 18, 12, 6, 0},
+      '{15, 21, 3, 9, 6, 12, 18, 0, 22, 4, 10, 16, 19, 1, 7, 13, 11, 17, 23, 5, 20, 2, 8, 14},
+      '{21, 2, 17, 7, 5, 10, 11, 18, 0, 12, 23, 15, 9, 4, 6, 13, 20, 3, 8, 14, 22, 16, 1, 19}
+    };
+    int switched [MAPS][24] = '{
+      '{24{6}},
+      '{24{23}},
+      '{4, 10, 16, 22, 4, 10, 16, 22, 4, 10, 16, 22, 4, 10, 16, 22, 4, 10, 16, 22, 4, 10, 16, 22},
+      '{13, 19, 7, 1, 14, 2, 8, 20, 18, 12, 6, 0, 21, 3, 15, 9, 17, 23, 5, 11, 4, 10, 16, 22},
+      '{23, 17, 11, 5, 22, 16, 10, 4, 21, 15, 9, 3, 20, 14, 8, 2, 19, 13, 7, 1, 18, 12, 6, 0},
+      '{15, 21, 3, 9, 6, 12, 18, 0, 22, 4, 10, 16, 19, 1, 7, 13, 11, 17, 23, 5, 20, 2, 8, 14},
+      '{0, 6, 12, 18, 1, 7, 13, 19, 2, 8, 14, 20, 3, 9, 15, 21, 4, 10, 16, 22, 5, 11, 17, 23},
+      '{8, 15, 3, 22, 11, 0, 19, 6, 14, 1, 20, 9, 17, 4, 23, 12, 5, 18, 2, 13, 7, 21, 10, 16}
+    };
+    int groups [MAPS][2][6] = '{
+      '{'{19, -1, -1, -1, -1, -1}, '{19, -1, -1, -1, -1, -1}},
+      '{'{0, -1, -1, -1, -1, -1}, '{0, -1, -1, -1, -1, -1}},
+      '{'{1, 7, 13, 19, -1, -1}, '{7, 19, -1, -1, -1, -1}},
+      '{'{0, 6, 12, 18, -1, -1}, '{1, 8, 15, 22, 5, 12}},
+      '{'{13, 19, 7, 1, -1, -1}, '{18, 14, 3, 4, 11, 7}},
+      '{'{20, 14, 8, 2, -1, -1}, '{0, 1, 2, 3, 4, 5}},
+      '{'{6, 12, 18, 0, -1, -1}, '{19, 20, 21, 22, 23, 18}},
+      '{'{2, 8, 14, 20, -1, -1}, '{6, 7, 8, 9, 10, 11}}
+    };
+    int first_pulses [MAPS] = '{344, 2000, 656, 8200, 1112, 3700, 5555, 7000};
+    int moved_pulses [MAPS] = '{5000, 7300, 4444, 1500, 6000, 9100, 200, 2345};
+    int count;
+
+    // +phase=N moves every sys_fp by 997 N line bytes, every pointer by 29 N and the NDF targets; +maps=N runs the
+    // first N maps only, and the bound stays a variable so that the loop is not unrolled
+    count = MAPS;
+    if ($value$plusargs("phase=%d", phase)) begin
+    end
+    if ($value$plusargs("maps=%d", count)) begin
+    end
+    $display("MAPS %0d", count);
+    note($sformatf("capacity: core period %0.4f ns, line period 12.8598 ns, eg_clk period 12.86 ns, phase %0d",
+                   2.0 * core_half, phase));
+    for (int index = 0; index < count; index++) begin
+      capacity_map(names[index], maps[index], switched[index], groups[index], first_pulses[index],
+                   moved_pulses[index]);
+    end
+    note($sformatf("capacity: %0d of %0d maps failed", maps_failed, maps_run));
   endtask
 
   initial begin
@@ -1397,7 +1653,7 @@ module kingfisher_cases_tb;
     spi_cs_n = 1'b1;
     fork
       begin
-        #(test_name == "broadcast" ? 40.0e6 : 12.0e6);
+        #(test_name == "capacity" ? 80.0e6 : test_name == "broadcast" ? 40.0e6 : 12.0e6);
         fail($sformatf("watchdog: test %s still running", test_name));
         $display("BENCH FAIL: %0d failures in test %s", failures, test_name);
         $finish;

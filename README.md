@@ -97,7 +97,7 @@ Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 
 | target (specification) | bound | measured | status |
 |---|---|---|---|
-| port capacity, bytes per core cycle per port, the lower of ingress and egress | at least 0.99 | ingress 1.0 (bench), egress 0.79 (case bench, `make egress-capacity`) | **missed at the egress**, listed in signoff/pending |
+| port capacity, bytes per core cycle per port, the lower of ingress and egress | at least 0.99 | ingress 1.0 (bench), egress 0.68 (case bench, `make egress-capacity`, measured on the current RTL) | **missed at the egress**, listed in signoff/pending |
 | line rate carried, bytes per core cycle per port | at least 0.555 | 0.55543 | met (bench) |
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
@@ -138,13 +138,16 @@ the specification's *Line rate* and the records named.
   m1*). The build with the mend, 311086e, passes setup and hold by the flow's figures, and the
   sign-off's electrical check alone fails on one pin there (place29934/X at 302.4 fF against 300);
   its full sign-off was not run.
-- Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.79 of
-  a byte per core cycle on the case bench's two maps and restart at 0.80, against at least 0.99; the
-  ingress ports carry 1.0. A lane asks a bank for a word at most once in three cycles, and its slots
-  ask in the same SPE column. A four-entry read queue per lane in each bank carried 0.99 on both maps
-  (commit 3df2d1a), but its placement needed 1,137,195 um2 of cells, about 56.5% of the free core
-  area against the floorplan's 53 +- 1, so it was taken out again. At the rated clocks the load is
-  0.555 and the lanes keep up.
+- Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.68 of
+  a byte per core cycle under every map of the case bench's capacity run, which takes eight maps from
+  reset through acquisition, NDF, a map switch and a moved sys_fp, against at least 0.99; the ingress
+  ports carry 1.0. Slots that recentre in one frame ask for their words in the same SPE column, and a
+  lane asks a bank at most once in three cycles, so with one path or one bank's paths on every slot
+  the walk stalls about 22 cycles in 48 bytes and the FIFO runs empty above 0.68. At the rated clocks
+  the load is 0.555 and the lanes keep up under every map. A four-entry read queue per lane in each
+  bank carried 0.99 on the earlier settled-frame run (commit 3df2d1a), but its placement needed
+  1,137,195 um2 of cells, about 56.5% of the free core area against the floorplan's 53 +- 1, so it was
+  taken out again.
 - The case bench cuts one frame on each side (the west in row 5, the east in row 4 with an STS-3c
   group) at one sys_fp phase each, and runs the recentre case at four phases on the west and one on the
   east. Cuts in rows 0 to 3, other phases and west groups are not run.
@@ -199,8 +202,8 @@ which is the project's sign-off.
 | `make synth`, `place`, `cts`, `route`, `eco`, `final`, `gds` | the flow stages, results under build/flow |
 | `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `power-groups`, `correlate`, `macro-pins`, `check-views` | the own checks |
 | `make unit-benches` | cycle-exact unit benches of the event counters, the host registers and the pointer interpreter's counts |
-| `make chip-cases` | the case bench at the chip's pins: the first J1 after a recentre that follows a realign, and a reframe with unchanged pointers, on each side |
-| `make egress-capacity` | the case bench's capacity run at 0.99 and at the figure listed in signoff/pending, which must pass, and 0.01 above it, which must fail |
+| `make chip-cases` | the case bench at the chip's pins: the first J1 after a recentre that follows a realign, and a reframe with unchanged pointers, on each side; one path on many slots recentring together at the rated clocks |
+| `make egress-capacity` | the case bench's capacity run, side by side at 0.99 and at the figure listed in signoff/pending, which must pass, and 0.01 above it, which must fail |
 | `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL with the later functional mends applied (tests/cases/equiv_release_mends.patch), the gates taken as enables |
 | `make gate-activity` | the fraction of core cycles in which each clock gate is open, in the chip bench's workload run |
 | `make enable-mutants` | probe: 46 one-term mutants of the clock gate enables, each against every run of the chip bench; caught or survived |
