@@ -20,8 +20,16 @@ buffers at the small cells that drive long wires on the paths under its guard, w
 as the route stage wrote it (83af7d8, 241f125), and buf_8 cells for the buffers that its
 repair_design adds (311086e). The build at 241f125 met setup and hold at sign-off but failed its
 electrical check on three of those buffers. At 311086e the setup session ended with setup +0.338 ns
-and hold +0.048 ns (the flow's figures); its build and sign-off were not finished when this was
-written.
+and hold +0.048 ns (the flow's figures), and the sign-off's electrical check alone still failed on one
+pin, a buf_1 whose net the ECO's drive buffers had skipped for its antenna diode. Run m1 was not
+signed off.
+
+A lane whose slots all carry one path then showed its egress FIFO running empty at the rated clocks
+when those slots recentred together. The sequencer now lets a fetch that meets a busy bank in TOH
+columns 0 and 1 wait for the slot's next visit (9fb148c), and the ECO's drive buffers take nets with
+antenna diodes (00cfcf9). The capacity run was rebuilt to measure from reset and across recentres,
+and the listed figure fell from 0.79 to 0.68 (record *Broadcast recentre and egress capacity: run
+m2*). Run m2 lays out 9fb148c with the flow of 09fd3be.
 
 Release 1.2
 ===========

@@ -405,7 +405,9 @@ The RTL was frozen at commit a29ca5e for releases 1.0 and 1.1. The freeze is reo
 only, with power as its reason: the clock gating of release 1.2 (commits 0ce79a8 and 603751a), proved
 sequentially equivalent to the RTL of release 1.1 by ``make equiv``. Release 1.2 was signed off at
 commit 2f9b8d1, and the RTL is frozen again at commit 603751a, the RTL of release 1.2. Other RTL changes need a reason from a report, a review finding or a
-failing test. The outline comes from 53% utilization of the area left by the
+failing test. After release 1.2 the freeze was reopened for the four pointer-processing mends (record
+*Pointer processing mends: run m1*) and the egress fetch deferral (commit 9fb148c, record *Broadcast
+recentre and egress capacity: run m2*), each with a failing test. The outline comes from 53% utilization of the area left by the
 macro column, its halos and the keep-out, with the cell area of the first synthesis of the full RTL
 (flow/floorplan.tcl).
 

@@ -68,7 +68,8 @@ section *Clock gating*):
 
 The chip bench is locked at release 1.1's (tb/), with its runs and figures, and open items stand in
 signoff/pending, the project's one pending list, which holds the egress capacity miss. The RTL freeze,
-closed at release 1.2, was reopened after it for the four pointer-processing faults above.
+closed at release 1.2, was reopened after it for the four pointer-processing faults and the egress fetch
+deferral above.
 
 Release notes, before and after by sign-off (power at the workload, typical corner; power by group from
 the sign-off's power/instances.tsv summed by `make power-groups`):
