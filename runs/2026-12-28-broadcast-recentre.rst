@@ -27,13 +27,14 @@ three equal new pointers in turn. On the RTL before the mend::
     BENCH FAIL: lane 0 on one path, NDF to 540: EVENT_LATCH 04, egress lane restart (at 5637.43 us)
     BENCH FAIL: 61 failures in test broadcast
 
-On the mended RTL the case passes, with 24 realigns and no lane restart. The first bench version
-also judged the bytes that a slot sends under its old pointer between its source's realign and its
-own NDF. Those bytes belong to no SPE that the old pointer started, and they now go unjudged. That
-version also expected the first J1 of the SPE that the realign started even where the slot decided
-more than 128 bytes after that J1 was stored, where the design starts at the next SPE's J1, which
-the broadcast case now accepts. The same failures came on the RTL before and after the mend, which
-showed that they were faults of the bench.
+On the mended RTL the case passes, with 24 realigns and no lane restart. The first version of the
+case also judged the bytes that a slot sends under its old pointer between its source's realign and
+its own NDF. Those bytes belong to no SPE that the old pointer started, and they now go unjudged. A
+probe copy with one map failed on them alike before and after the mend (offsets 33 to 35 of SPE
+3499, written after an NDF to the same pointer, where the bench expected those of SPE 3408), which showed the
+fault to be the bench's. The first version also expected the J1 of the SPE that the realign started
+where the slot decided more than 128 bytes after that J1 was stored. The design then starts at the
+next SPE's J1, and the broadcast case accepts that one.
 
 ``make equiv`` takes the two changed lines in its release patch and proves the sequencer (966 of
 966 points). With the patch before the change it fails (``unproven blocked``). The functional
@@ -143,3 +144,57 @@ loads, one of them the router's antenna diode ANTENNA_276. The violator search l
 buffer step took only nets of standard cells and macros, and let diodes through for the macro inputs
 alone. A diode now counts as a standard cell on every net that the step buffers (00cfcf9), and a
 violator that still gets no buffer is reported.
+
+Sign-off
+--------
+
+The final database, GDS and hand-off views were done at 04:08. The views went into 8cff629, and
+``SIGNOFF_RECORD=1 SIGNOFF_BUILT=1 make signoff`` judged the build at that commit from 04:08::
+
+    PASS  electrical   28 of 28 items passed, 260 s
+    PASS  slack        57 of 57 items passed, 261 s
+    PASS  drc          3 of 3 items passed, 4667 s
+    SIGNOFF PASS kingfisher: 30 passed; not applicable: frozen, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run m1 (241f125, sign-off failed)
+     - run m2
+   * - setup, func and mbist, slow
+     - +0.261 ns
+     - +0.166 ns (host read_select[2])
+   * - hold, func and mbist, fast; shift, fast
+     - +0.054 ns; +0.047 ns
+     - +0.059 ns; +0.059 ns
+   * - electrical
+     - 10 slew and 2 load pins over
+     - no pin over
+   * - power at the workload; core power
+     - 120.49 mW; 76.41 mW
+     - 120.37 mW; 76.30 mW
+   * - IR drop, VDD and VSS
+     - 0.872% (worst)
+     - 0.959%, 0.598%
+   * - logic cells; cell area at the end
+     - 56,715; 1,240,244 um2
+     - 56,959; 1,245,794 um2
+   * - DRC; LVS
+     - 0; 25 of 25
+     - 0 (863 rules); 25 of 25
+   * - coverage; mutants
+     - 99.85%, 98.89%; 30 of 30, 20 of 20
+     - 99.85%, 98.89%; 30 of 30, 20 of 20
+
+The twelve own checks that follow in ``make signoff`` all passed (``signoff: 13 passed, 0 failed``,
+the sign-off counted as one). The BIST run's IR drop came to 2.925% on VDD and 1.233% on VSS at
+106.0 mW on the grid, against 2.108% and 0.892% in run m1 at the same power, within the limit of 3.0%.
+Why the VDD figure rose was not looked into.
+
+The flow's slack at the 20 worst setup endpoints equals the sign-off's (runs/correlation-m2.txt),
+and every macro pin group meets setup and hold with no exception reaching it
+(runs/macro-pins-m2.txt). The macro clock advance is 0.641 ns at slow and 0.219 ns at fast (the
+flow's report after the ECO), still short of the planned 1.0 ns.
+
+.. image:: route-m2.png

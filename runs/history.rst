@@ -29,7 +29,8 @@ when those slots recentred together. The sequencer now lets a fetch that meets a
 columns 0 and 1 wait for the slot's next visit (9fb148c), and the ECO's drive buffers take nets with
 antenna diodes (00cfcf9). The capacity run was rebuilt to measure from reset and across recentres,
 and the listed figure fell from 0.79 to 0.68 (record *Broadcast recentre and egress capacity: run
-m2*). Run m2 lays out 9fb148c with the flow of 09fd3be.
+m2*). Run m2 lays out 9fb148c with the flow of 09fd3be. Its sign-off at 8cff629 gave SIGNOFF PASS
+with 30 checks, and its twelve own checks passed.
 
 Release 1.2
 ===========

@@ -384,6 +384,15 @@ tree and routing exist. Cell area excludes filler cells.
      - 0
      - router 0; DRC 0
      - 1,082,847 placed (53.82%); 1,240,244 at the end
+   * - m2 (egress fetch deferral)
+     - 9fb148c to the route stage, 09fd3be from the ECO on
+     - GDS, sign-off of 8cff629 (SIGNOFF_BUILT=1, SIGNOFF_RECORD=1): SIGNOFF PASS, 30 checks
+     - +0.166 (sign-off)
+     - 0
+     - +0.059 (func, mbist and shift at fast, sign-off)
+     - 0
+     - router 0; DRC 0 (863 rules)
+     - 1,084,697 placed (53.91%); 1,245,794 at the end
 
 Routed figures of s2 and the run of record are the flow's extraction at the sign-off's parasitics,
 which agreed with the sign-off's to the picosecond on run base (runs/correlation-base.txt); those of
@@ -396,7 +405,8 @@ the clean build*; s2 and the run of record in *Timing at the sign-off's parasiti
 of record at 5cbf6e8*; s3, x1, s4, s5 and x2 to x12 in *ECO attempts on the routed database of run s2*; the run of
 record at 1ce06c5 in *Sign-off run of record at 1ce06c5*; the first release attempt (dae6fa3) in *Release 1.0*; the clean run of 7262945 in *Clean sign-off run of 7262945*; the clean run of 19bfd30 in *Clean sign-off run of 19bfd30*; the run of record at 8b44aaa and release 1.0 in
 *Sign-off run of record at 8b44aaa, and release 1.0*; r11 to r13 in *Layout runs r11 to r13*; the two clean runs of release 1.1 in *Release 1.1*; g1 to g3 in *Clock gating: runs g1 to g3*; the clean run of release 1.2 in *Release 1.2*; the enable
-mutant probe in *Probe: mutants of the clock gate enables*.
+mutant probe in *Probe: mutants of the clock gate enables*; m1 in *Pointer processing mends: run m1*;
+m2 in *Broadcast recentre and egress capacity: run m2*.
 
 RTL freeze
 ==========

@@ -9,35 +9,35 @@ scan, in a 69-pad ring on a 2,580 um die.
 
 ## Status
 
-**The RTL on main is not signed off.** Since release 1.2 it mends four faults of
-pointer processing (commits f7f01b9, 25fdbe0 and f9854f6; record *Pointer processing mends: run
-m1*). Counts restart on a change of state except the NDF count, three equal too-soon adjustment
-patterns are accepted as a new pointer, the store writer holds O to the pointer at every position 0
-and realigns a path whose O has drifted (a reframe with unchanged pointers), and a recentre whose J1
-byte was written before the realign sends path AIS for a frame first. Their tests run in CI (`make
+**Run m2 is signed off: SIGNOFF PASS.** Since release 1.2 the RTL mends four faults of pointer
+processing (commits f7f01b9, 25fdbe0 and f9854f6; record *Pointer processing mends: run m1*) and one
+of the egress sequencer (commit 9fb148c; record *Broadcast recentre and egress capacity: run m2*).
+Counts restart on a change of state except the NDF count, three equal too-soon adjustment patterns
+are accepted as a new pointer, the store writer holds O to the pointer at every position 0 and
+realigns a path whose O has drifted (a reframe with unchanged pointers), and a recentre whose J1 byte
+was written before the realign sends path AIS for a frame first. A fetch that meets a busy bank in
+TOH columns 0 and 1 waits for the slot's next visit, so a lane whose slots all carry one path no
+longer runs its egress FIFO empty when they recentre together. Their tests run in CI (`make
 unit-benches`, `make chip-cases`).
 
-Run m1 lays that RTL out. A clean clone of 65b6a14 ran synthesis to the ECO's functional session
-from 13:10 with the flow of release 1.2. The ECO's setup session then ran again with the flow of
-241f125, which repairs hold on that session's extraction, buffers the small cells that drive long
-wires on the paths under its guard, and leaves 5_route.sdc as the route stage wrote it (the fifth
-of six attempts, in the record). The final database, GDS and hand-off views followed at 21:05. The
-stages ahead of the setup session have the same inputs at 241f125 and were not run again there.
-`SIGNOFF_RECORD=1 SIGNOFF_BUILT=1 make signoff` then judged that build at 1335d92, which adds its
-hand-off views. It gave **SIGNOFF FAIL**, with 29 checks passed and one failed, the electrical check:
-ten pins over their slew limit and two over their load limit at the slow corner (bank 4's A_DIN[9]
-at 0.857 ns against 0.595, and a buf_1 at 408.6 fF against 300), all on nets that the setup session's
-repair_design had split with buf_1 cells. The rest of that run: setup +0.261 ns at slow, hold
-+0.054 ns at fast in func and mbist and +0.047 ns in shift, DRC 0, LVS 25 of 25, IR drop 0.872%,
-power 120.49 mW at the workload and core power 76.41 mW (goal at most 90), coverage 99.85% of lines
-and 98.89% of branches, mutants 30 of 30 and 20 of 20. All twelve own checks passed (floorplan, routed layers, scan chains and shift, correlation with 0 of 20 endpoints outside the allowance, macro pins, RAM test, reset, BIST power with IR drop 2.108% VDD and 0.892% VSS at 106.0 mW, power groups, views and hand-off). Commit 311086e
-makes every buffer that the setup session's repair_design adds a buf_8; a sixth setup session at
-311086e, from the same functional session's database, started at 21:18 and ended at 22:31 with
-setup +0.338 ns at slow and hold +0.048 ns at fast (the flow's figures). The sign-off's electrical
-check alone, on its final database, still failed on one pin (bank 0's arbiter buffer place29934/X at
-302.4 fF against 300 at slow); its full sign-off had not been run when this was written. The figures below are still release 1.2's,
-except the capacity row, which is measured on the current RTL. Run m1 is a new layout and not an ECO
-on release 1.2's database, so no earlier ECO script or metal change is left out of it.
+Run m2 lays that RTL out in one new layout. A clean clone of 9fb148c ran synthesis to routing from
+00:59, and the ECO and the later stages with the flow of 09fd3be, whose one flow change gives the
+ECO's drive buffers to nets with antenna diodes too (00cfcf9). The final database, GDS and hand-off
+views were done at 04:08. `SIGNOFF_RECORD=1 SIGNOFF_BUILT=1 make signoff` then judged that build at
+8cff629, which adds its hand-off views. It gave **SIGNOFF PASS** with 30 checks passed (frozen,
+levels, faults and record not applicable), and all twelve own checks passed (floorplan, routed layers, scan chains and shift, correlation
+with 0 of 20 endpoints outside the allowance, macro pins, RAM test, reset, BIST power with IR drop
+2.925% VDD and 1.233% VSS, power groups, views and hand-off). Setup +0.166 ns at slow, hold +0.059 ns at fast in
+func, mbist and shift, no pin over a slew or load limit, DRC 0 (863 rules), LVS 25 of 25, IR drop
+0.959% VDD and 0.598% VSS, power 120.37 mW at the workload and core power 76.30 mW (goal at most 90),
+coverage 99.85% of lines and 98.89% of branches, mutants 30 of 30 and 20 of 20. runs/signoff.csv
+holds that run's figures. Commits after 8cff629 change documents, records and
+runs/signoff.csv only. A clean `make signoff` of main from an empty build/ has not been run. By `git
+diff`, main's flow inputs (rtl, flow, constraints, design.json, signoff/kingfisher.toml) equal those
+of 09fd3be, and differ from 9fb148c's only in flow/eco.tcl, which the ECO reads. Run m2 is a new layout and not an ECO on an
+earlier database, so no earlier ECO script or metal change is left out of it. Run m1 (65b6a14 with
+the flow of 311086e) was not signed off: its electrical check failed on one pin (record *Pointer
+processing mends: run m1*).
 
 The last signed-off release is **release 1.2, commit 2f9b8d1**. A clean `SIGNOFF_RECORD=1 make
 signoff` of commit bb0a849, started on an idle machine at 20:01, gave **SIGNOFF PASS** with 30 checks
@@ -71,30 +71,32 @@ signoff/pending, the project's one pending list, which holds the egress capacity
 closed at release 1.2, was reopened after it for the four pointer-processing faults and the egress fetch
 deferral above.
 
-Release notes, before and after by sign-off (power at the workload, typical corner; power by group from
+Release notes, with run m2 beside them, by sign-off (power at the workload, typical corner; power by group from
 the sign-off's power/instances.tsv summed by `make power-groups`):
 
-| figure | release 1.1 (e880681) | release 1.2 (2f9b8d1) |
-|---|---|---|
-| total power (mW) | 171.09 | 118.45 |
-| pads | 43.96 | 43.97 |
-| core (total less pads; goal at most 90) | 127.13 | **74.47** |
-| clock network | 62.74 | 35.54 |
-| sequential | 50.34 | 24.85 |
-| combinational | 7.55 | 7.58 |
-| macro | 6.50 | 6.50 |
-| BIST run's core power, own script; its IR drop | 154.5 mW; 1.958% VDD, 1.625% VSS | 99.76 mW; 1.450% VDD, 1.008% VSS |
-| IR drop by sign-off | 1.179% VDD, 0.923% VSS | 0.782% VDD, 0.587% VSS |
-| setup, func and mbist, slow | +0.224 ns | +0.233 ns |
-| hold, func and mbist, fast; shift | +0.052 ns; +0.049 ns | +0.084 ns; +0.053 ns |
-| cell area; utilization placed and at the end | 1,265,950 um2; 53.64%, 62.92% | 1,220,430 um2; 52.89%, 60.66% |
-| macro clock advance, slow and fast | 0.707, 0.252 ns | 0.469, 0.106 ns |
+| figure | release 1.1 (e880681) | release 1.2 (2f9b8d1) | run m2 (8cff629) |
+|---|---|---|---|
+| total power (mW) | 171.09 | 118.45 | 120.37 |
+| pads | 43.96 | 43.97 | 44.07 |
+| core (total less pads; goal at most 90) | 127.13 | **74.47** | **76.30** |
+| clock network | 62.74 | 35.54 | 36.73 |
+| sequential | 50.34 | 24.85 | 25.42 |
+| combinational | 7.55 | 7.58 | 7.66 |
+| macro | 6.50 | 6.50 | 6.50 |
+| BIST run's core power, own script; its IR drop | 154.5 mW; 1.958% VDD, 1.625% VSS | 99.76 mW; 1.450% VDD, 1.008% VSS | 101.74 mW; 2.925% VDD, 1.233% VSS |
+| IR drop by sign-off | 1.179% VDD, 0.923% VSS | 0.782% VDD, 0.587% VSS | 0.959% VDD, 0.598% VSS |
+| setup, func and mbist, slow | +0.224 ns | +0.233 ns | +0.166 ns |
+| hold, func and mbist, fast; shift | +0.052 ns; +0.049 ns | +0.084 ns; +0.053 ns | +0.059 ns; +0.059 ns |
+| cell area; utilization placed and at the end | 1,265,950 um2; 53.64%, 62.92% | 1,220,430 um2; 52.89%, 60.66% | 1,245,794 um2; 53.91%, 61.92% |
+| macro clock advance, slow and fast | 0.707, 0.252 ns | 0.469, 0.106 ns | 0.641, 0.219 ns |
 
-![routed chip, release 1.2](runs/route-1.2.png)
+![routed chip, run m2](runs/route-m2.png)
 
 Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 
-## Targets and results of release 1.2
+## Targets and results of run m2
+
+Figures from the sign-off of 8cff629 (run m2's build) and its own checks unless a row says otherwise.
 
 | target (specification) | bound | measured | status |
 |---|---|---|---|
@@ -102,30 +104,30 @@ Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 | line rate carried, bytes per core cycle per port | at least 0.555 | 0.55543 | met (bench) |
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
-| core power at the workload, by sign-off | at most 90 mW | 74.475 mW | met (goal) |
+| core power at the workload, by sign-off | at most 90 mW | 76.30 mW | met (goal) |
 | bench, gate simulation, equivalence, RTL match, structure, crossings | pass | pass | met |
-| coverage, lines and branches | 90% | 100%, 99.237% | met |
+| coverage, lines and branches | 90% | 99.85%, 98.89% | met |
 | mutants caught, all and control logic, CI draw | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | met |
 | mutants caught, draws of seeds 1, 2 and 3 (release 1.1, not drawn again) | 26 of 30, 14 of 20 | 25 and 15, 25 and 18, 28 and 16 | seed 3 met; seeds 1 and 2 short by one over all modules |
-| size, logic cells (planned about 31,000) | at most 62,000 | 55,126 | met |
+| size, logic cells (planned about 31,000) | at most 62,000 | 56,959 | met |
 | outline goals | die at most 6,656,400 um2, core at most 2,930,500 um2 | 6,656,400 um2, 2,930,160 um2 | met |
-| utilization of the area left by macros, halos and keep-out | 53% +- 1 | 52.89% placed, 60.66% at the end | met (own check) |
-| core_clk setup at 140 MHz, func and mbist, slow | no violation | +0.233 ns | met |
-| hold in func, mbist and shift, every corner | no violation | +0.084 ns (func and mbist, fast); shift +0.053 ns | met |
-| clock gating check at the 164 gates, func and mbist, every corner | no violation, no exception | +0.500 ns setup at slow, +0.302 ns hold at fast; no SDC exception names a gate | met (sign-off's slack check; figures read from its timing tables) |
-| shift (25 MHz) setup | no violation | +15.41 ns | met |
-| egress outputs against the forwarded clock | setup 5.8 ns, hold 1.0 ns budgets | +0.894 ns setup, +0.166 ns hold | met |
-| macro pins, every group, func and mbist, every corner | no violation, no exception | +0.691 ns setup, +0.169 ns hold; no pin reached by an exception | met (own check) |
+| utilization of the area left by macros, halos and keep-out | 53% +- 1 | 53.91% placed, 61.92% at the end | met (own check) |
+| core_clk setup at 140 MHz, func and mbist, slow | no violation | +0.166 ns | met |
+| hold in func, mbist and shift, every corner | no violation | +0.059 ns (func and mbist, fast); shift +0.059 ns | met |
+| clock gating check at the 164 gates, func and mbist, every corner | no violation, no exception | no violation; the gate figures were not read from the timing tables for run m2 | met (sign-off's slack check) |
+| shift (25 MHz) setup | no violation | +15.80 ns | met |
+| egress outputs against the forwarded clock | setup 5.8 ns, hold 1.0 ns budgets | +1.053 ns setup (slow), +0.158 ns hold (fast) | met |
+| macro pins, every group, func and mbist, every corner | no violation, no exception | +1.072 ns setup, +0.146 ns hold; no pin reached by an exception | met (own check) |
 | flow against sign-off, 20 worst setup endpoints | within 30 ps or 2% | 0 ps on each | met (own check) |
-| macro clock advance | about 1.0 ns at slow | 0.469 ns slow, 0.106 ns fast | short; macro input hold met |
+| macro clock advance | about 1.0 ns at slow | 0.641 ns slow, 0.219 ns fast (flow) | short; macro input hold met |
 | slew, load and fanout | Liberty and macro limits | no pin over | met |
-| clock-pin slew at the typical corner | at most 150 ps | 106.9 ps | met |
+| clock-pin slew at the typical corner | at most 150 ps | 94.3 ps | met |
 | routing, antenna | clean | 0 violations, 0 nets over | met |
 | no signal net above Metal5 | Metal5 | none above | met (own check) |
-| power and static IR drop | at most 3% | 118.4 mW; 0.782% VDD, 0.587% VSS | met |
-| BIST power and its IR drop | at most 3% | 99.76 mW against 80.10 mW; 1.450% VDD, 1.008% VSS | met (own check) |
+| power and static IR drop | at most 3% | 120.37 mW; 0.959% VDD, 0.598% VSS | met |
+| BIST power and its IR drop | at most 3% | 101.74 mW against 82.21 mW; 2.925% VDD, 1.233% VSS | met (own check) |
 | DRC (kit deck with extra rules, density) and LVS | clean | 0 (863 rules); 25 of 25 | met |
-| scan: eight chains within 10%, lockups, shift simulation | balanced, every chain flushed | 1,121 to 1,125 registers, 10 lockups, all flushed | met (own checks) |
+| scan: eight chains within 10%, lockups, shift simulation | balanced, every chain flushed | 1,130 to 1,134 registers, 11 lockups, all flushed | met (own checks) |
 | macro functional ports under test | every stuck-at fault at the pins | 1,770 detected, 798 redundant, none missed | met (own check) |
 | four-state reset simulation | no unknown control output | pass | met (own check) |
 
@@ -134,11 +136,10 @@ Earlier runs and releases are in runs/history.rst and runs/runs.rst.
 Details are in runs/history.rst (*Open items in detail*), doc/test.rst (*Known gaps in verification*),
 the specification's *Line rate* and the records named.
 
-- Run m1 is not signed off. Its build at 241f125 failed the sign-off's electrical check on three
-  buf_1 cells that the ECO's setup session added for fanout (record *Pointer processing mends: run
-  m1*). The build with the mend, 311086e, passes setup and hold by the flow's figures, and the
-  sign-off's electrical check alone fails on one pin there (place29934/X at 302.4 fF against 300);
-  its full sign-off was not run.
+- The BIST run's IR drop on VDD is 2.925% in run m2 against the limit of 3.0% (own check), up from
+  2.108% in run m1 at the same 106.0 mW on the grid. Its cause was not looked into.
+- The case bench's broadcast case recentres many slots of a lane together after a realign, a map
+  switch and a moved sys_fp. The same recentre after a BIST run or a soft reset is not run there.
 - Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.68 of
   a byte per core cycle under every map of the case bench's capacity run, which takes eight maps from
   reset through acquisition, NDF, a map switch and a moved sys_fp, against at least 0.99; the ingress
@@ -176,11 +177,15 @@ the specification's *Line rate* and the records named.
   that deck sees no diode on those nets below Metal3. The kit's deck and the sign-off's antenna check
   pass.
 - The macro clock advance is short of the planned 1.0 ns (0.469 ns at slow); macro input hold is met.
-- The ECO routes the whole chip again in its functional and setup sessions (the ECO took 1 h 34 min
-  of the clean run's 2 h 25 min build); keeping wires failed (record *Clock gating: runs g1 to g3*).
+- The ECO routes the whole chip again in its functional and setup sessions (in run m2 it took 1 h 45
+  min of the 3 h 9 min build); keeping wires failed (record *Clock gating: runs g1 to g3*).
+- The ECO's drive buffer step leaves nets at pads alone, and in run m2 it reported four pad outputs
+  within its 15% margin of their limits (FLW-956, g_e_in_data[3], g_w_in_data[3], spi_cs_n and
+  test_mode). The sign-off's electrical check passed on them.
 - The ECO's guard and the macro-input selection have no unit test of their own.
-- Margins: hold +0.053 ns in shift at fast (host read_data[23] to the SPI slave's shift[24]), +0.084
-  ns in func and mbist; setup +0.233 ns (host access_address[0] to read_select[21]).
+- Margins of run m2: hold +0.059 ns at fast in func, mbist and shift; setup +0.166 ns at slow (host
+  read_select[2]). The ECO's setup session ended at +0.036 ns of hold by the flow's extraction, under
+  its margin of 0.05 ns.
 - Mutant draws of seeds 1 and 2 catch 25 of 30 over all modules, one short of 26 (release 1.1's draws,
   after two rounds of bench work; record *Mutant draws of seeds 1 to 3*). The mutant check simulates a
   flat netlist, so a bench observes only the chip's pins. The survivors: seed 1 at
@@ -219,8 +224,8 @@ placement, and `make ram-test` in `make signoff` runs the second.
 
 `make handoff` builds the views of the final database into build/handoff/ and needs that database's
 sign-off report. The tables, the LEF and the timing models are committed in handoff/ and held equal to
-the built ones by the sign-off's rebuilt check. Those in handoff/ now come from run m1's build at
-241f125 (commit 1335d92), whose sign-off failed its electrical check; release 1.2's are at 2f9b8d1. `make check-views` holds the LEF to the pad list, the
+the built ones by the sign-off's rebuilt check. Those in handoff/ come from run m2's build (commit
+8cff629), which the sign-off passed; release 1.2's are at 2f9b8d1. `make check-views` holds the LEF to the pad list, the
 models' pins to the chip's ports and their named arcs to the sign-off's timing, and reads the netlist
 with each SPEF. doc/integration.rst describes each view and its check.
 
