@@ -200,10 +200,11 @@ chip-cases:
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/reframe.run
 	grep -q '^BENCH PASS' $(CHIP_CASES_OUT)/broadcast.run
 
-# egress capacity: the case bench's capacity run at 0.99 of a byte per core cycle, and, while the egress
-# falls short, at the figure that signoff/pending gives and 0.01 above it, the three loads side by side
-# (scripts/egress_capacity.py). Each run takes every map from reset through acquisition, NDF, a map
-# switch and a moved sys_fp, in about a minute and a half.
+# egress capacity: the case bench's capacity run at 0.99 of a byte per core cycle at phase 0, and, while the
+# egress falls short, at the figure that signoff/pending gives and 0.01 above it, each at phase 0 and five
+# seeded placements of the events; the figure must pass at all six and the load above it fail at one
+# (scripts/egress_capacity.py). Each run takes every map from reset through acquisition, NDF, a map switch
+# and a moved sys_fp, in about a minute and a half; the 13 runs go side by side.
 .PHONY: egress-capacity
 
 egress-capacity:

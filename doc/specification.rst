@@ -930,16 +930,22 @@ frames, the map is switched to another of its kind, and sys_fp is moved. A load 
 lane restarts except on the moved sys_fp, every byte is right, and every slot carries its path again
 after each of these events.
 
-The egress lanes fall short of the bound, and carry 0.68 of a byte per core cycle under every map
-of the run. Slots that recentre in one frame start their read addresses together, so the slots of
-a lane ask for their next words in the same SPE column, every fourth column. A lane asks one bank
-for a word at most once in three cycles (see `Egress frame and alignment`_), so when all 12 slots
-of a lane read one bank, as with one path or the four paths of one bank on every slot, the walk
-stalls for about 22 cycles in every 48 bytes. Above 0.68 the egress FIFO then runs empty in the
-frame of the recentre, and since a restart recentres every slot again, the lane keeps restarting.
-The crowded maps alone are carried at 0.72 and the shuffled map at 0.79. At the rated
-0.555 the lanes keep up under every map. A four-entry request queue per lane in each bank carried
-0.99 in an earlier run that measured settled frames only, but it adds about 54,000 um2 of cells,
+The egress lanes fall short of the bound, and carry 0.65 of a byte per core cycle under every map
+of the run at every placement of its events that was run. The run places its events at phase 0 or
+draws them from a seed: both sys_fp bytes, every pointer, one increment or decrement on each path
+after acquisition, and each NDF's frame, paths and target. Slots that recentre in one frame start
+their read addresses together, so the slots of a lane ask for their next words in the same SPE
+column, every fourth column. A lane asks one bank for a word at most once in three cycles (see
+`Egress frame and alignment`_), so when all 12 slots of a lane read one bank, as with one path or
+the four paths of one bank on every slot, the walk stalls for about 22 cycles in every 48 bytes,
+48 bytes in 70 cycles or 0.69 of a byte a cycle. How much of that the FIFO absorbs in the frame of
+the recentre depends on where the recentre falls against the FIFO fill and against the other lane's
+requests to the same bank, and an increment or decrement before the NDF moves the path's bytes in
+the store by one and with them that phase. At 0.66 and above the FIFO runs empty at some
+placements with one path on every slot, and since a restart recentres every slot again, the lane
+restarts (record *Egress capacity at every phase*). The crowded maps alone are carried at 0.72 and
+the shuffled map at 0.79 at phase 0. At the rated 0.555 the lanes keep up under every map. A
+four-entry request queue per lane in each bank carried 0.99 in an earlier run that measured settled frames only, but it adds about 54,000 um2 of cells,
 which takes the placed utilization from 53.9% to 56.5%, outside the floorplan's 53 +- 1.
 
 Verification
@@ -973,7 +979,8 @@ figures below.
      - at most 3,000
 
 Two further benches run in CI. The case bench's capacity run is described under `Line rate`_, and
-``make egress-capacity`` runs it side by side at 0.99, at the listed figure and 0.01 above it. A unit bench of the pointer interpreter (``make unit-benches``)
+``make egress-capacity`` runs it at 0.99 at phase 0, and at the listed figure and 0.01 above it at
+phase 0 and five seeds; the figure must pass at all six placements and the load above it fail at one. A unit bench of the pointer interpreter (``make unit-benches``)
 drives pointer words at its pins and checks the counts across changes of state, the new pointers
 that come as too-soon increment or decrement patterns, NDF enabled words with P above 782 and every
 value of the SS bits. A chip bench of its own (``make chip-cases``) checks, at

@@ -415,11 +415,15 @@ These are open, and each needs a better test.
 - The case bench's broadcast case recentres many slots of a lane together after a realign of their
   path, a map switch and a moved sys_fp. The same recentre after a BIST run or a soft reset is not
   run there.
-- The capacity run's verdict at a load depends on the phase of its events, and ``make
-  egress-capacity`` runs one phase (0). Phases 1 to 5 were run at 0.68 and phases 1 to 3 at 0.69 once,
-  outside CI. Its FIGURE lines are the egress clock's rate against the core clock over two settled
-  frames, so they show that the lanes kept up and not how much they could spare. The STORE_LATCH check
-  of those frames has not been seen to fail.
+- Egress capacity is 0.65 of a byte per core cycle against the bound of 0.99, a listed miss. The
+  capacity run's verdict at a load depends on the placement of its events. ``make egress-capacity``
+  runs the figure and 0.01 above it at phase 0 and five seeded placements, and sweeps of 1,000 seeds
+  with the first three maps and 60 with all eight stand behind the figure (record *Egress capacity at
+  every phase*). Other seeds may place the events worse. Seeds 825 and 973 fail at the moved sys_fp
+  at every load run, 0.56 included (``egress lane 0 frame of 11 bytes``); whether the bench or the
+  design is at fault has not been found. The FIGURE lines are the egress clock's rate against the
+  core clock over two settled frames, so they show that the lanes kept up and not how much they
+  could spare. The STORE_LATCH check of those frames has not been seen to fail.
 
 - The scan shift simulation is two-state (Verilator). The four-state reset check covers the idle chip
   after reset, and not the outputs after configuration.

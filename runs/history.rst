@@ -32,6 +32,11 @@ and the listed figure fell from 0.79 to 0.68 (record *Broadcast recentre and egr
 m2*). Run m2 lays out 9fb148c with the flow of 09fd3be. Its sign-off at 8cff629 gave SIGNOFF PASS
 with 30 checks, and its twelve own checks passed.
 
+The figure of 0.68 had been taken at one placement of the capacity run's events. With the events
+placed from seeds, one path on every slot runs a lane's FIFO empty at 0.66 and above, and the listed
+figure is 0.65; ``make egress-capacity`` runs it at six placements (record *Egress capacity at every
+phase*). The RTL did not change.
+
 Release 1.2
 ===========
 

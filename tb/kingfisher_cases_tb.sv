@@ -1286,6 +1286,8 @@ module kingfisher_cases_tb;
   localparam int MAPS = 8;
 
   int    phase = 0;
+  int unsigned seed = 0;
+  int unsigned draw_state;
   int    realign_steps = 4;
   int    first_frame;
   int    maps_run = 0;
@@ -1324,6 +1326,15 @@ module kingfisher_cases_tb;
       end
     end
     return fed;
+  endfunction
+
+  // +seed=S, S above 0, draws a map's placements from S and the map's index (xorshift32): both sys_fp bytes, every
+  // pointer, pointer events after acquisition, and each NDF's frame, paths and targets; 0 .. span-1
+  function automatic int draw(int span);
+    draw_state ^= draw_state << 13;
+    draw_state ^= draw_state >> 17;
+    draw_state ^= draw_state << 5;
+    return int'(draw_state % int'(span));
   endfunction
 
   // only the bits that were read are cleared, so a restart after the read stays latched
@@ -1391,6 +1402,28 @@ module kingfisher_cases_tb;
       fail($sformatf("%s: LOP_STATUS %h", what, value));
     end
     set_allow(24'hFFFFFF, 1'b0);
+
+    // a seeded run gives each path one increment or decrement at a drawn frame of the next eight; none moves an
+    // egress slot
+    if (seed != 0) begin
+      int event_frame [24];
+      int event_kind [24];
+      for (int path = 0; path < 24; path++) begin
+        event_frame[path] = draw(8);
+        event_kind[path] = draw(2) == 0 ? ACT_INC : ACT_DEC;
+      end
+      for (int frame = 0; frame < 8; frame++) begin
+        wait_line_row(0, 1);
+        for (int path = 0; path < 24; path++) begin
+          if (event_frame[path] == frame) begin
+            action[path] = event_kind[path];
+          end
+        end
+      end
+      wait_lane_frames(0, 2);
+      settle($sformatf("%s, pointer events", what), 24'hFFFFFF, 4);
+      check_restart($sformatf("%s, pointer events", what));
+    end
   endtask
 
   // NDF on a group of paths in one frame, each path to a pointer 200 to 700 bytes from its own; a path writes 783
@@ -1407,11 +1440,18 @@ module kingfisher_cases_tb;
     end
     set_allow(fed, 1'b1);
     wait_line_row(0, 1);
-    while ((in_frames[0] - first_frame) % 4 != step % 4) begin
-      wait_line_row(0, 1);
+    if (seed != 0) begin
+      repeat (draw(4)) begin
+        wait_line_row(0, 1);
+      end
+    end else begin
+      while ((in_frames[0] - first_frame) % 4 != step % 4) begin
+        wait_line_row(0, 1);
+      end
     end
     foreach (paths[i]) begin
-      targets.push_back((pointer[paths[i]] + 200 + (97 * (i + step) + 53 * phase) % 500) % SPE_BYTES);
+      targets.push_back((pointer[paths[i]] + 200 + (seed != 0 ? draw(500) : (97 * (i + step) + 53 * phase) % 500))
+                        % SPE_BYTES);
       action_pointer[paths[i]] = targets[i];
       action[paths[i]] = ACT_NDF;
     end
@@ -1474,8 +1514,8 @@ module kingfisher_cases_tb;
     set_allow(24'hFFFFFF, 1'b0);
   endtask
 
-  task automatic capacity_map(input string name, input int first [24], input int second [24], input int groups [2][6],
-                              input int first_pulse, input int moved_pulse);
+  task automatic capacity_map(input string name, input int index, input int first [24], input int second [24],
+                              input int groups [2][6], input int first_pulse, input int moved_pulse);
     int place;
     int moved;
     failure_mark = failures;
@@ -1484,10 +1524,18 @@ module kingfisher_cases_tb;
     failed_step = "bring-up";
     place = (first_pulse + 997 * phase) % FRAME_BYTES;
     moved = (moved_pulse + 997 * phase) % FRAME_BYTES;
+    if (seed != 0) begin
+      draw_state = (seed * 32'd2654435761) ^ (32'(index + 1) * 32'd40503) ^ 32'h5A5A5A5A;
+      if (draw_state == 0) begin
+        draw_state = 32'h1;
+      end
+      place = draw(FRAME_BYTES);
+      moved = draw(FRAME_BYTES);
+    end
     note($sformatf("map %s: slots 0 to 23 carry%s, switched to%s; sys_fp at west byte %0d, moved to %0d", name,
                    map_text(first), map_text(second), place, moved));
     for (int path = 0; path < 24; path++) begin
-      pointer[path] = (path * 131 + 50 + 61 * maps_run + 29 * phase) % SPE_BYTES;
+      pointer[path] = seed != 0 ? draw(SPE_BYTES) : (path * 131 + 50 + 61 * maps_run + 29 * phase) % SPE_BYTES;
     end
     capacity_bring_up($sformatf("%s, bring-up", name), first, place);
 
@@ -1498,6 +1546,20 @@ module kingfisher_cases_tb;
       int paths [$];
       for (int i = 0; i < 6 && groups[step % 2][i] >= 0; i++) begin
         paths.push_back(groups[step % 2][i]);
+      end
+
+      // a seeded run takes NDF on a drawn part of a group of several paths, one path at least
+      if (seed != 0 && paths.size() > 1) begin
+        int part [$];
+        foreach (paths[i]) begin
+          if (draw(2) == 0) begin
+            part.push_back(paths[i]);
+          end
+        end
+        if (part.size() == 0) begin
+          part.push_back(paths[draw(paths.size())]);
+        end
+        paths = part;
       end
       capacity_realign(name, paths, step);
     end
@@ -1563,18 +1625,21 @@ module kingfisher_cases_tb;
     int moved_pulses [MAPS] = '{5000, 7300, 4444, 1500, 6000, 9100, 200, 2345};
     int count;
 
-    // +phase=N moves every sys_fp by 997 N line bytes, every pointer by 29 N and the NDF targets; +maps=N runs the
-    // first N maps only, and the bound stays a variable so that the loop is not unrolled
+    // +phase=N moves every sys_fp by 997 N line bytes, every pointer by 29 N and the NDF targets; +seed=S, S above
+    // 0, draws them instead; +maps=N runs the first N maps only, and the bound stays a variable so that the loop is
+    // not unrolled
     count = MAPS;
     if ($value$plusargs("phase=%d", phase)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
     end
     if ($value$plusargs("maps=%d", count)) begin
     end
     $display("MAPS %0d", count);
-    note($sformatf("capacity: core period %0.4f ns, line period 12.8598 ns, eg_clk period 12.86 ns, phase %0d",
-                   2.0 * core_half, phase));
+    note($sformatf("capacity: core period %0.4f ns, line period 12.8598 ns, eg_clk period 12.86 ns, phase %0d, seed %0d",
+                   2.0 * core_half, phase, seed));
     for (int index = 0; index < count; index++) begin
-      capacity_map(names[index], maps[index], switched[index], groups[index], first_pulses[index],
+      capacity_map(names[index], index, maps[index], switched[index], groups[index], first_pulses[index],
                    moved_pulses[index]);
     end
     note($sformatf("capacity: %0d of %0d maps failed", maps_failed, maps_run));

@@ -100,7 +100,7 @@ Figures from the sign-off of 8cff629 (run m2's build) and its own checks unless 
 
 | target (specification) | bound | measured | status |
 |---|---|---|---|
-| port capacity, bytes per core cycle per port, the lower of ingress and egress | at least 0.99 | ingress 1.0 (bench), egress 0.68 (case bench, `make egress-capacity`, measured on the current RTL) | **missed at the egress**, listed in signoff/pending |
+| port capacity, bytes per core cycle per port, the lower of ingress and egress | at least 0.99 | ingress 1.0 (bench), egress 0.65 (case bench at phase 0 and seeded placements, `make egress-capacity`, on the current RTL) | **missed at the egress**, listed in signoff/pending |
 | line rate carried, bytes per core cycle per port | at least 0.555 | 0.55543 | met (bench) |
 | egress alignment, eg_clk cycles from sys_fp to first byte | at most 12 | 10 | met (bench) |
 | March C- on six macros, core cycles | at most 3,000 | 2,577 | met (bench) |
@@ -140,16 +140,17 @@ the specification's *Line rate* and the records named.
   2.108% in run m1 at the same 106.0 mW on the grid. Its cause was not looked into.
 - The case bench's broadcast case recentres many slots of a lane together after a realign, a map
   switch and a moved sys_fp. The same recentre after a BIST run or a soft reset is not run there.
-- Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.68 of
-  a byte per core cycle under every map of the case bench's capacity run, which takes eight maps from
-  reset through acquisition, NDF, a map switch and a moved sys_fp, against at least 0.99; the ingress
-  ports carry 1.0. Slots that recentre in one frame ask for their words in the same SPE column, and a
-  lane asks a bank at most once in three cycles, so with one path or one bank's paths on every slot
-  the walk stalls about 22 cycles in 48 bytes and the FIFO runs empty above 0.68. At the rated clocks
-  the load is 0.555 and the lanes keep up under every map. A four-entry read queue per lane in each
-  bank carried 0.99 on the earlier settled-frame run (commit 3df2d1a), but its placement needed
-  1,137,195 um2 of cells, about 56.5% of the free core area against the floorplan's 53 +- 1, so it was
-  taken out again.
+- Egress capacity, a listed miss (signoff/pending, key egress-capacity): the egress lanes carry 0.65 of
+  a byte per core cycle against at least 0.99; the ingress ports carry 1.0. The case bench's capacity
+  run takes eight maps from reset through acquisition, NDF, a map switch and a moved sys_fp, at phase
+  0 or with its events placed from a seed. At 0.66 a lane with one path on every slot runs its FIFO
+  empty at some placements (3 of 300 seeds) and restarts: slots that recentre together ask one bank
+  in the same SPE column, and a lane asks a bank at most once in three cycles. Sweeps of 1,000 seeds
+  at 0.65 passed but for seeds 825 and 973, which fail at the moved sys_fp at every load run, 0.56
+  included, for a cause not yet found (record *Egress capacity at every phase*). At the rated clocks
+  the load is 0.555. A four-entry read queue per lane in each bank carried 0.99 on the earlier
+  settled-frame run (commit 3df2d1a), but its placement needed 1,137,195 um2 of cells, about 56.5% of
+  the free core area against the floorplan's 53 +- 1, so it was taken out again.
 - The case bench cuts one frame on each side (the west in row 5, the east in row 4 with an STS-3c
   group) at one sys_fp phase each, and runs the recentre case at four phases on the west and one on the
   east. Cuts in rows 0 to 3, other phases and west groups are not run.
@@ -209,7 +210,7 @@ which is the project's sign-off.
 | `make check-floorplan`, `check-scan`, `scan-shift`, `ram-test`, `reset-xcheck`, `power-bist`, `power-groups`, `correlate`, `macro-pins`, `check-views` | the own checks |
 | `make unit-benches` | cycle-exact unit benches of the event counters, the host registers and the pointer interpreter's counts |
 | `make chip-cases` | the case bench at the chip's pins: the first J1 after a recentre that follows a realign, and a reframe with unchanged pointers, on each side; one path on many slots recentring together at the rated clocks |
-| `make egress-capacity` | the case bench's capacity run, side by side at 0.99 and at the figure listed in signoff/pending, which must pass, and 0.01 above it, which must fail |
+| `make egress-capacity` | the case bench's capacity run at 0.99, and at the figure listed in signoff/pending and 0.01 above it, each at phase 0 and five seeded placements: the figure must pass at all six and the load above it fail at one (13 runs side by side) |
 | `make equiv` | each clock-gated module proved sequentially equivalent to its release 1.1 RTL with the later functional mends applied (tests/cases/equiv_release_mends.patch), the gates taken as enables |
 | `make gate-activity` | the fraction of core cycles in which each clock gate is open, in the chip bench's workload run |
 | `make enable-mutants` | probe: 46 one-term mutants of the clock gate enables, each against every run of the chip bench; caught or survived |
